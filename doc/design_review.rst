@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases came from a later reading of the plan and the
+requirements. Each case that held is listed with the fix and the test or
+run that covers it. A bench run is named by its plusargs (``test=NAME``).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The pending table allocated an entry for a GO, which the device never
+       answers, so the line waited for good and the table filled after 32
+       device reads.
+     - high
+     - A GO needs no entry; entries are for snoops and write pulls. Egress
+       never lets an H2D snoop leave ahead of an earlier GO.
+     - bench ``test=agents`` (100 device reads, then an agent RdOwn to each
+       line; a snoop queued behind a GO while h2d_rsp_ready is low)
+   * - R2
+     - Victim choice could take a line with a snoop or pull in flight and
+       send a second snoop for it.
+     - high
+     - Busy bit set with the entry, cleared by the retirement pass, carried
+       by the S3 merge; victim choice skips busy ways; four busy ways hold
+       the request.
+     - pipeline model; bench ``test=victims``
+   * - R3
+     - A DirtyEvict that crossed a host snoop was replayed against device I
+       and its bogus data was checked and applied.
+     - medium
+     - An eviction that finds the device at I, or misses, gets its GO and
+       changes nothing; its data must be bogus and is neither checked nor
+       applied.
+     - message model; bench ``test=races``
+   * - R4
+     - With the device holding every way of a set, a miss took three or four
+       passes and both throughput goals failed.
+     - medium
+     - The new line takes the victim's way at once and the victim's state
+       moves into its entry, which its response retires without a pass.
+     - bench ``test=workload`` (worst stream, device keeps every line)
+   * - R5
+     - Gated branches saw no clock during reset and left reset unknown.
+     - high
+     - Reset forces every clock gate of its domain open.
+     - Icarus four-state run after reset; gate-level runs of the sign-off
+       command from random starts
+   * - R6
+     - The management crossing returned stale data or hung after one
+       domain's reset, and mgmt_in accepted packets during a core reset.
+     - high
+     - Alive flags, idle halves while either side is down, no reset on the
+       bundles, an error packet for an access cut by a core reset,
+       mgmt_in_ready low during a core reset.
+     - bench ``test=resets``
+   * - R7
+     - The replay queue had no bound at admission, so a held transaction
+       could vanish.
+     - high
+     - Replay slots are an arbiter credit.
+     - pipeline model (deadlock); bench ``test=replay`` (same-line stream
+       with snoop answers delayed 200 ns)
+   * - R8
+     - Agents enabled during the post-reset sweep read unswept sets.
+     - medium
+     - Nothing issues until the sweep is done.
+     - bench ``test=resets`` (agent enable and a device request in the first
+       cycle after the core reset ends)
+   * - R9
+     - Port registers of one channel sat on differently gated branches,
+       150 to 200 ps apart, and the first beat after idle was lost.
+     - high
+     - One gate per inbound channel enabled from the valid pin or the held
+       valid; gated subtrees balanced; port registers within 60 ps of the
+       mean.
+     - sign-off clocks check; own skew script; bench ``test=first_beat``
+   * - R10
+     - A 125 x 165 um core was 58% full, not 54%.
+     - high
+     - Core sized from the synthesized area at 54% with flops counted as
+       scan flops.
+     - own floorplan check in CI on the placed design
+   * - R11
+     - The band left for S3, S4, the pending table, arbiter and agents was
+       80% full.
+     - medium
+     - Agents, arbiter and S0 in the west column; S3, S4 and the pending
+       table in the north band; halos of 2 um or less.
+     - placement density map and global-route congestion in runs/
+
+Lesser observations
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - case
+     - resolution
+     - covered by
+   * - The bench cannot look inside the block.
+     - Lookup latency is timed port to port, less the fixed stage counts of
+       the interface specification and the bank-phase wait.
+     - bench ``test=workload``
+   * - A device that never answers a snoop hangs its line.
+     - An entry older than the timeout limit logs one timeout event.
+     - bench ``test=errors``
+   * - Device behaviour across a core reset, stale messages, and the version
+       kept when a BISnp takes a line from an agent in M were open.
+     - Settled in the specification (Resets; BISnp).
+     - bench ``test=resets``, ``test=random``
+   * - Region registers reset to base 0 and mask 0 match everything.
+     - Each region has an enable bit that reset clears.
+     - bench ``test=regions``
+   * - The version is 8 bits, so data exactly 256 versions old passes.
+     - Accepted and stated in the specification.
+     - none: a known limit of the check
+   * - A pending entry lives about 40 cycles, so 20 to 24 entries may do.
+     - Sized from the first synthesis within 24 to 48.
+     - runs/ (cell count and sizing)
+   * - The north edge holds about 640 pins in about 131 um.
+     - Pins spread over the whole edge at two to three tracks.
+     - own floorplan check (pin sides)
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - resolution
+     - covered by
+   * - C1
+     - Evictions and snooped requests take two directory passes, so a stream
+       of DirtyEvicts in one bank takes about four cycles each.
+     - medium
+     - Open. The retirement pass is kept; the bench measures the stream and
+       the figure is listed as a miss.
+     - bench ``test=workload`` (DirtyEvict stream, printed)
+   * - C2
+     - A DirtyEvict that finds the device at S after a snoop (RspSFwdM) was
+       called an error, though CXL.cache requires its data to be bogus.
+     - medium
+     - DirtyEvict at S requires bogus data, applies nothing and sets the
+       device to I; CleanEvict always gets GO_WritePull_Drop.
+     - message model; bench ``test=races``
+   * - C3
+     - 32 entries cannot cover a 40 ns round trip plus the stages inside
+       the block at one exchange a cycle.
+     - medium
+     - PENDING_ENTRIES sized from the first synthesis within 24 to 48.
+     - bench ``test=workload`` (worst stream)
+   * - C4
+     - Reset asserted asynchronously into synchronous-reset flops could send
+       a GO with a cleared CQID.
+     - high
+     - Both edges of each reset pass the two-flop synchronizer; a reset
+       pulse lasts at least 8 cycles.
+     - bench ``test=resets``; timing of the reset net as a single-cycle
+       path
+   * - C5
+     - A short core reset let the core perform a write that the management
+       side had already answered with an error.
+     - high
+     - A side sets its alive flag only after it has seen the other side's
+       flag low and the other side's synchronized req or ack low.
+     - bench ``test=resets`` (8-cycle core reset at several phases of an
+       access)

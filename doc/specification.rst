@@ -1,0 +1,415 @@
+foix-hce specification
+======================
+
+foix-hce is the coherent host emulation engine of a CXL Type-2 device
+exerciser. It plays the host on one x16 test port. Four emulated caching
+agents generate traffic, the engine answers the device's CXL.cache requests
+and CXL.mem back-invalidate snoops (BISnp), and every device response and
+64-byte payload is checked against a shadow directory of 2,048 lines. The
+exerciser carries two engines, one per test port.
+
+This release rebanks the directory onto eight 256x64 SRAMs, one per way and
+bank, and closes the block flat on ASAP7 at 800 MHz. The ports and registers
+are specified in :doc:`interface`, the floorplan and clocking in
+:doc:`physical`, and the chip-level notes in :doc:`integration`.
+
+Normal operation
+----------------
+
+Every inbound message is registered at the west edge, and inbound addresses
+are decoded against eight regions. Device requests, BISnp messages, the
+agents' requests and the retirement of finished device exchanges meet at the
+arbiter, which issues at most one transaction a cycle into the directory
+pipeline. The pipeline reads all four ways of the line's set, decides the
+coherence action, answers on the north edge and writes the updated way back.
+An exchange that needs a message back from the device (a snoop or a write
+pull) occupies a pending-line entry until the device answers. Device data is
+checked against the payload that the directory's version predicts.
+
+Line addresses and the directory
+--------------------------------
+
+A line address is A[51:6], 46 bits. A line maps to bank A[6], set A[14:7]
+within the bank and tag A[51:15] (37 bits), so a sequential stream
+alternates banks. Each bank has 256 sets of four ways, and each way of a
+bank is one 256x64 SRAM, one set per row.
+
+.. list-table:: Way entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 36:0
+     - tag
+   * - 44:37
+     - MESI state of agents 0 to 3, two bits each (agent 0 in 38:37)
+   * - 46:45
+     - device's expected state
+   * - 54:47
+     - version
+   * - 55
+     - valid: the line is tracked, even if nobody holds it
+   * - 56
+     - busy: the line has a snoop or a write pull in flight
+   * - 62:57
+     - zero
+   * - 63
+     - even parity over bits 62:0
+
+States are encoded I = 0, S = 1, E = 2, M = 3. The device's expected state
+is I, S or E. E covers M, because the device may write an exclusive line
+without telling the host, so the code for M is never stored for the device.
+
+A line's payload is a function of its address and an 8-bit version. The
+version steps by one whenever a new value of the line is created: when an
+agent is granted M, and when the device returns dirty data. A line that
+leaves the directory takes its version with it, and a line that is
+allocated again starts at version 0. Versions wrap, so data exactly 256
+versions old passes the payload check.
+
+Directory pipeline
+------------------
+
+Each macro is single-ported. A global phase bit is 0 in the first cycle
+after the core reset is released and toggles every cycle. Bank *b* reads in
+cycles whose phase is *b* and writes in the others. A transaction for bank
+*b* is in S0 in a cycle whose phase is not *b*, so the arbiter issues a
+bank-alternating stream at one transaction a cycle and a single-bank stream
+at one every two cycles.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - S0 issue
+     - 0
+     - registered transaction from the arbiter
+   * - S1 address
+     - 1
+     - the bank port register drives address and chip enable of the four
+       macros, which capture at the end of the cycle
+   * - S2 read
+     - 2
+     - the macros read, each way's tag is compared beside its macro, and the
+       hit vector and the four entries are registered with their parity
+   * - S3 merge
+     - 3
+     - every write to the same bank that is captured after this read is
+       merged in, newest first; hit way, state and victim are registered.
+       The lookup ends here, four cycles after S0
+   * - S4 update
+     - 4
+     - coherence decision, new state and version, messages to egress,
+       pending-table compare, hold or forward, and entry allocation
+   * - S5 write
+     - 5, 6
+     - the update reaches the bank port register in cycle 5, which drives
+       the write in cycle 6, a write phase of the bank
+
+The pipeline never stalls after S0. A transaction is issued only when every
+egress queue has room for its worst-case output, when a replay slot is free
+for it, and after the post-reset sweep. A transaction that is held at S4
+writes nothing, sends nothing and goes to the replay queue.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A miss that allocates takes, among the ways that are not busy, the first
+invalid way, else the first valid way that no agent and not the device
+holds, else the way that the bank's round-robin pointer names (the pointer
+then moves on). A request whose four ways are all busy is held.
+
+The victim's agents lose the line at once. When the device holds the victim
+(S or E), the new line is written into the way at once, and the victim's
+address, states and version move into a pending entry with a SnpInv to the
+device. The victim's response and data retire that entry without another
+pass through the directory, so a miss takes one pass whatever the device
+holds.
+
+Pending-line table
+------------------
+
+An entry is allocated at S4 when a transaction needs a device message back:
+a snoop to the device, for an agent's request or for a victim, or a write
+pull. The entry index is the UQID of the host's snoop or pull, so the
+device's responses and data find their entry by UQID. A GO needs no entry.
+``PENDING_ENTRIES`` is 32 (accepted 24 to 48).
+
+At S4 the transaction's line address is compared with every valid entry,
+including the one allocated in the previous cycle. A match holds the
+transaction, which waits in the replay queue until that entry retires. A
+retirement pass of the matching entry itself is forwarded. The free entry is
+chosen a cycle ahead. A transaction that needs an entry when none is free is
+held too.
+
+An entry collects the device's response and data. When it has all it waits
+for, a victim entry is freed at once, and any other entry asks the arbiter
+for a retirement pass, which writes the line's final state, clears busy and
+frees the entry at S4. Retirement passes have priority at the arbiter and
+need no replay slot, so entries always drain.
+
+An entry older than the timeout limit (a register, in cycles, 0 for none)
+logs one timeout event and stays valid.
+
+Replay queue
+~~~~~~~~~~~~
+
+The replay queue holds transactions that were held at S4, each with the
+index of the entry that it waits for (or none, when it waits for a free
+entry or a free way). A transaction waiting for an entry becomes eligible
+when that entry is freed; one waiting for anything else is eligible at once,
+behind older ones. Replays go ahead of new requests. New requests issue only
+while the free replay slots outnumber the transactions in S0 to S4 that could
+be held, and a replayed transaction keeps its slot until its S4 decides.
+
+Arbiter order
+~~~~~~~~~~~~~
+
+Each cycle the arbiter considers, in order: the sweep, retirement passes,
+replays, BISnp, device requests, then the four agents round-robin. A
+candidate whose bank is not in phase is passed over for one that is.
+
+Coherence actions
+-----------------
+
+The tables give the action at S4 for each transaction against the line's
+merged state. "Others" are the agents other than the requester. Where the
+device must be snooped, the pass sets busy, allocates an entry and sends the
+snoop. The rest of the update is written by the retirement pass once the
+device has answered.
+
+Device requests
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - agents
+     - device
+     - messages
+   * - RdShared
+     - M and E become S
+     - S
+     - GO-S and data at the current version
+   * - RdAny
+     - M and E become S
+     - E if no agent holds the line after, else S
+     - GO-E or GO-S and data
+   * - RdOwn
+     - all become I
+     - E
+     - GO-E and data
+   * - RdOwnNoData
+     - all become I
+     - E
+     - GO-E
+   * - RdCurr
+     - unchanged
+     - unchanged
+     - data at the current version, no GO
+   * - CleanEvict
+     - unchanged
+     - I
+     - GO_WritePull_Drop (no data follows)
+   * - CleanEvictNoData
+     - unchanged
+     - I
+     - GO-I
+   * - DirtyEvict, device at E
+     - unchanged
+     - I after the data
+     - GO_WritePull with a pending entry; the data must carry the next
+       version, and its retirement pass steps the version
+   * - DirtyEvict, device at S
+     - unchanged
+     - I
+     - GO_WritePull with an entry; the data must have bogus set (a snoop
+       took the line while the eviction waited) and is neither checked nor
+       applied
+   * - DirtyEvict, device at I, or miss
+     - unchanged
+     - unchanged
+     - GO_WritePull with an entry; the data must have bogus set
+
+A read that misses allocates a way, starting at version 0. RdCurr on a miss
+returns data at version 0 and allocates nothing. CleanEvict and
+CleanEvictNoData on a miss change nothing. A device request whose address
+matches no enabled region, or whose opcode is not in the table, gets GO with
+RspData Error and, for RdCurr, RdShared, RdAny and RdOwn, one data beat with
+GO-Err set and a zero payload. It changes no state and logs an event. A
+write-pull entry whose data is expected bogus needs no retirement pass: its
+state is written by the first pass, and the data only frees the entry.
+
+The GO's RspData carries the granted state (GO-I 0011, GO-S 0001, GO-E 0010,
+Error 0100). A GO_WritePull or GO_WritePull_Drop carries the entry index as
+UQID in RspData. A GO for a device request carries the request's CQID, and
+so does its data.
+
+Agent requests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - requester
+     - others
+     - device
+   * - Read
+     - S if anybody else holds the line after, else E; unchanged if it
+       already holds the line
+     - M and E become S
+     - at E: SnpData, then S or I as the response says
+   * - RdOwn
+     - M, version steps by one
+     - all become I
+     - at S or E: SnpInv, then I
+   * - Evict
+     - I
+     - unchanged
+     - unchanged
+
+An agent that holds M and loses it keeps no data of its own: the directory
+version already counts its write. An agent's read or ownership request that
+misses allocates a way at version 0 (RdOwn then steps it to 1). An evict that
+misses changes nothing. Agent requests send nothing to the device unless the
+device must be snooped.
+
+When the device answers an agent's snoop with forwarded dirty data
+(RspSFwdM, RspIFwdM), the data must carry the next version, and the
+retirement pass steps the version before the agent's own step.
+
+BISnp
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - agents
+     - BIRsp
+   * - BISnpInv
+     - all become I
+     - BIRspI
+   * - BISnpData
+     - M and E become S
+     - BIRspS if any agent holds the line after, else BIRspI
+   * - BISnpCur
+     - unchanged
+     - BIRspE if an agent holds E or M, BIRspS if one holds S, else BIRspI
+
+There is no M2S data channel. When a BISnp takes a line from an agent in M,
+the line keeps its current version, which already counts the agent's write.
+A BISnp that misses, or whose address matches no enabled region, gets BIRspI
+and changes nothing (the second case also logs an event). Another BISnp
+opcode gets BIRspI and logs an opcode event. BIRsp carries the BITag of its
+BISnp.
+
+Device responses to host snoops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - snoop
+     - accepted responses
+     - data
+   * - SnpInv
+     - RspIHitI, RspIHitSE, and RspIFwdM when the device was at E
+     - with RspIFwdM only, at the next version
+   * - SnpData
+     - RspIHitI, RspIHitSE, RspSHitSE, and RspSFwdM or RspIFwdM when the
+       device was at E
+     - with the FwdM responses only, at the next version
+
+A device may drop a clean line silently, so RspIHitI is accepted in every
+case, and a read request for a line that the directory thinks the device
+still holds clean is legal. Any other response is an error event, and the
+entry then completes as if RspIHitI had arrived. Data that arrives before
+its response is kept in the entry, and is an error if the response turns
+out to carry none.
+
+Ordering
+~~~~~~~~
+
+Messages for one line are ordered by the pending-line table: while an entry
+exists for a line, every other transaction for it waits. Egress keeps one
+more rule: an H2D snoop never leaves ahead of a GO that S4 issued before it,
+so the device always sees the GO first. Otherwise the four outbound channels
+are independent, and a GO and its data may leave in either order.
+
+Payload check
+-------------
+
+The payload of a line at version *v* is built from 64-bit words. For word
+*k* (0 to 7, word 0 in bits 63:0):
+
+``seed = {A[51:6], v, 2'b00, k[2:0], 7'b0}``, as a 64-bit value,
+``word_k = seed ^ rotl(seed, 13) ^ rotl(seed, 29) ^ C[k]``,
+
+with ``C[k] = 64'h9E3779B97F4A7C15 * (k + 1)`` truncated to 64 bits and
+``rotl`` a left rotation. H2D data carries the payload of the line's version
+when the data leaves S4. D2H data is checked against the version that its
+entry expects. Poisoned data, bogus data that was not expected, data
+without bogus where bogus was expected, and data for a UQID that has no
+entry waiting for data are each logged and counted as errors.
+
+Resets
+------
+
+Each domain has its own reset, synchronized in its own domain by two flops
+that carry both the assertion and the release, so the internal reset is an
+ordinary synchronous signal. A reset must be held for at least 8 cycles of
+its domain's clock. While a domain's internal reset is asserted, every clock
+gate of that domain is open.
+
+A core reset alone empties the directory, the pending table, the queues and
+the counters, and clears the configuration, so every region is disabled and
+every agent stopped. No link port accepts a transfer while the core is in
+reset or while the sweep runs. After the release, a sweep writes every set of
+both banks invalid (256 cycles) before any link channel asserts ready and
+before any transaction issues. The device is assumed to be reset with the
+core and to abandon every exchange it had open. A response or data that
+arrives afterwards for a UQID with no entry is logged as a stale message
+and dropped.
+
+A management reset alone resets the packet parser and formatter. An access
+that the core side had already taken is completed there, and its answer is
+discarded. Configuration and counters are kept.
+
+During a core reset the management side ends an access in flight with an
+error packet and holds mgmt_in_ready low. The crossing carries one register
+access at a time, as a request bundle held stable and a four-phase req/ack
+pair through two-flop synchronizers, and the same for the answer. Each side
+has an alive flag that its reset clears. A side sets its flag again only
+after it has seen the other side's flag low and has also seen the other
+side's synchronized req or ack low, and both halves go idle while either
+flag is low. The bundle registers carry no reset.
+
+Checker, counters and event log
+-------------------------------
+
+The checker counts messages of each of the eight link channels, errors,
+core cycles, completed transactions and the longest device round trip (an
+entry's life in cycles). Events reach the single-ported event log through a
+four-entry FIFO. At most one event a cycle enters the FIFO, and events that
+find it full, or lose to another event in the same cycle, are counted as
+dropped. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
+57:46, line address in 45:0), read out oldest first through the registers.
+
+Verification figures
+--------------------
+
+The testbench prints three figures from its workload run.
+
+- ``lookup_cycles``: the longest lookup of an uncontended device request,
+  from S0 to the registered hit way and state. The bench times a request
+  from the port to the port and takes off the fixed stage counts in
+  :doc:`interface` and the bank-phase wait. The goal is at most 4.
+- ``alternating_cycles``: the cycles taken by 1,000 device requests in
+  steady state on a bank-alternating stream. The goal is at most 1,000.
+- ``worst_stream_cycles``: the worst of same-bank, same-set, same-line and
+  random streams, 1,000 device requests each. The goal is at most 2,000.

@@ -192,7 +192,9 @@ Management packets
 A request packet is one header word, followed by one data word for a write,
 with last on the final word. The header holds the operation in bits 31:28
 (1 write, 2 read) and the register's byte address in bits 11:0 (word
-aligned). Bits 27:12 are zero.
+aligned). Bits 27:12 are ignored. A misaligned or unknown address, and a
+write to a read-only register, are answered with status 2 and change
+nothing.
 
 Every request gets one answer packet. A write is answered with one status
 word. A read is answered with the status word and then the data word. The
@@ -271,16 +273,18 @@ core reset. Reading a write-only bit gives 0.
      - R
      - n = 0 to 7 messages of d2h_req, d2h_rsp, d2h_data, bisnp, h2d_req,
        h2d_rsp, h2d_data, birsp; 8 errors; 9 cycles; 10 transactions; 11
-       longest round trip in cycles; 12 events dropped
+       longest round trip in cycles; 12 events dropped, for any reason.
+       CONTROL bit 0 clears them all and the held log record
    * - 480h
      - LOG_STATUS
      - R
-     - bits 15:0 records held, bit 31 empty
+     - bits 15:0 records held, bits 30:16 events dropped because the log
+       was full (saturating at 7FFFh), bit 31 empty
    * - 484h
      - LOG_DATA_LO
      - R
      - reading it takes the oldest record out of the log and returns bits
-       31:0; an empty log returns 0
+       31:0; on an empty log it returns 0 and LOG_DATA_HI reads 0 after it
    * - 488h
      - LOG_DATA_HI
      - R

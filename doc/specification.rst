@@ -389,15 +389,26 @@ after it has seen the other side's flag low and has also seen the other
 side's synchronized req or ack low, and both halves go idle while either
 flag is low. The bundle registers carry no reset.
 
+One more rule breaks a deadlock. When the core comes out of reset while the
+management side is already up and waiting, the core sees the management
+flag high without having seen it low. It then raises ack outside any
+access, and the management side, seeing ack high outside an access, drops
+its flag, so both sides start again together. The management side sees a
+core reset two or three mgmt_clk cycles late, so a request taken in that
+window is answered with status 3 even when it arrives just after the reset
+ends. Sending it again succeeds.
+
 Checker, counters and event log
 -------------------------------
 
 The checker counts messages of each of the eight link channels, errors,
 core cycles, completed transactions and the longest device round trip (an
-entry's life in cycles). Events reach the single-ported event log through a
-four-entry FIFO. At most one event a cycle enters the FIFO, and events that
-find it full, or lose to another event in the same cycle, are counted as
-dropped. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
+entry's life in cycles, kept in 16 bits). Events reach the single-ported
+event log through a four-entry FIFO. At most one event a cycle enters the
+FIFO, the pipeline's event winning over the pending table's, and the log
+takes one record a cycle, because its writes go ahead of readout. The FIFO
+therefore does not fill in practice. An event that loses in its cycle, or
+finds the log holding 128 records, is dropped and counted. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
 57:46, line address in 45:0), read out oldest first through the registers.
 
 Verification figures

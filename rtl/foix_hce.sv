@@ -341,13 +341,6 @@ module foix_hce
   );
 
   // checker, counters and event log
-  logic              reg_req;
-  logic              reg_write;
-  logic [11:0]       reg_addr;
-  logic [31:0]       reg_wdata;
-  logic              reg_ack;
-  logic [31:0]       reg_rdata;
-  logic              reg_error;
   logic [7:0]        port_transfer;
   logic              stat_read;
   logic [4:0]        stat_index;

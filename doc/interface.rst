@@ -184,7 +184,9 @@ that is the cycle after edge *r* + 1, so the phase in the cycle after edge
 cycle whose phase is not *b*.
 
 After the release, the sweep takes 256 cycles, and every link ready stays
-low until it is done.
+low until it is done. Every link ready is low in each cycle in which the
+internal core reset is high. With core_rst_n first sampled low at edge *e*,
+that is from the cycle after edge *e* + 1.
 
 Management packets
 ------------------
@@ -297,7 +299,7 @@ Agent *a* issues transaction *i* (from 0) at the line address
 ``base | ((offset + i * stride) & ~mask)`` of its region, over A[51:6]. Its
 operation comes from a 16-bit Fibonacci LFSR (x^16 + x^14 + x^13 + x^11 +
 1, loaded with the seed, or with 1 when the seed is 0), which steps once a
-transaction. With *x* the LFSR's bits 3:0 before the step and *r*, *o*, *e*
+transaction as ``s = {s[0] ^ s[2] ^ s[3] ^ s[5], s[15:1]}``. With *x* the LFSR's bits 3:0 before the step and *r*, *o*, *e*
 the weights of Read, RdOwn and Evict, the operation is Read when *x* < *r*
 or *o* + *e* = 0, else RdOwn when *x* < *r* + *o* or *e* = 0, else Evict. A
 single nonzero weight therefore gives a single operation. An agent runs while it

@@ -337,8 +337,8 @@ Ordering
 
 Messages for one line are ordered by the pending-line table: while an entry
 exists for a line, every other transaction for it waits. Egress keeps one
-more rule: an H2D snoop never leaves ahead of a GO that S4 issued before it,
-so the device always sees the GO first. Otherwise the four outbound channels
+more rule: an H2D snoop never leaves ahead of a GO that S4 issued before it
+or in the same cycle, so the device always sees the GO first. Otherwise the four outbound channels
 are independent, and a GO and its data may leave in either order.
 
 Payload check
@@ -347,7 +347,7 @@ Payload check
 The payload of a line at version *v* is built from 64-bit words. For word
 *k* (0 to 7, word 0 in bits 63:0):
 
-``seed = {A[51:6], v, 2'b00, k[2:0], 7'b0}``, as a 64-bit value,
+``seed = {A[51:6], v, k[2:0], 7'b0}``, exactly 64 bits,
 ``word_k = seed ^ rotl(seed, 13) ^ rotl(seed, 29) ^ C[k]``,
 
 with ``C[k] = 64'h9E3779B97F4A7C15 * (k + 1)`` truncated to 64 bits and

@@ -50,7 +50,8 @@ bank is one 256x64 SRAM, one set per row.
    * - 55
      - valid: the line is tracked, even if nobody holds it
    * - 56
-     - busy: the line has a snoop or a write pull in flight
+     - busy: the line has a snoop, or a write pull that expects good data,
+       in flight
    * - 62:57
      - zero
    * - 63
@@ -240,8 +241,10 @@ CleanEvictNoData on a miss change nothing. A device request whose address
 matches no enabled region, or whose opcode is not in the table, gets GO with
 RspData Error and, for RdCurr, RdShared, RdAny and RdOwn, one data beat with
 GO-Err set and a zero payload. It changes no state and logs an event. A
-write-pull entry whose data is expected bogus needs no retirement pass: its
-state is written by the first pass, and the data only frees the entry.
+write-pull entry whose data is expected bogus sets no busy bit and needs no
+retirement pass: its state is written by the first pass, and the data only
+frees the entry. The line's transactions still wait for that entry by
+address.
 
 The GO's RspData carries the granted state (GO-I 0011, GO-S 0001, GO-E 0010,
 Error 0100). A GO_WritePull or GO_WritePull_Drop carries the entry index as
@@ -259,8 +262,8 @@ Agent requests
      - others
      - device
    * - Read
-     - S if anybody else holds the line after, else E; unchanged if it
-       already holds the line
+     - S if another agent or the device holds the line after, else E;
+       unchanged if it already holds the line
      - M and E become S
      - at E: SnpData, then S or I as the response says
    * - RdOwn
@@ -340,6 +343,11 @@ exists for a line, every other transaction for it waits. Egress keeps one
 more rule: an H2D snoop never leaves ahead of a GO that S4 issued before it
 or in the same cycle, so the device always sees the GO first. Otherwise the four outbound channels
 are independent, and a GO and its data may leave in either order.
+
+Because the host holds a device request or BISnp while an entry exists for
+its line, the device must answer H2D snoops and send write-pull data
+whatever it has outstanding for the line, BISnp included, as CXL requires.
+A device that waits for its own request first deadlocks the line.
 
 Payload check
 -------------

@@ -1,0 +1,370 @@
+Protocol models
+===============
+
+We model-checked the coherence protocol of foix-hce in Murphi before writing
+the RTL of the directory and the pending-line table. The message model
+(``model/message.m``) plays the rules of :doc:`specification` as messages
+between the host and one CXL.cache device. The pipeline model
+(``model/pipeline.m``) checks the directory pipeline that carries those rules
+out cycle by cycle. Both are checked with Rumur (Debian package ``rumur``)
+and run outside CI, because they check the rules and not the RTL.
+
+Running the models
+------------------
+
+``make model`` runs both models and fails when either finds an error or runs
+past five minutes. Rumur turns a model into a C verifier, which is compiled
+and run. The verifier prints ``No error found`` and exits with status 0 when
+every property holds, and otherwise prints an error trace and exits with
+status 1. For the message model alone:
+
+.. code-block:: sh
+
+   rumur --threads 4 model/message.m --output build/model/message.c
+   cc -O2 -mcx16 -o build/model/message build/model/message.c -lpthread
+   build/model/message
+
+Message model
+-------------
+
+The model holds one line, the host with two emulated agents, one device, and
+versions counted modulo 4. It has no addresses, so every message in it is
+for the line.
+
+The host keeps the line's directory way (valid, the agents' states, the
+device's expected state, the version and busy) and one pending-line entry.
+Each host action is one atomic step, the decision that S4 makes, and follows
+the sections Coherence actions, Device responses to host snoops, Ordering
+and Payload check of :doc:`specification`. Any transaction that is not held
+may go next, so every order that the arbiter and the replay queue can
+produce is covered. A miss to another line of the set may take the line's
+way at any time while it is not busy. The agents then lose the line, and a
+device at S or E gets a SnpInv through a victim entry that is freed without
+a directory pass.
+
+The device follows CXL.cache. It may send, one request at a time:
+
+.. list-table:: Device actions by state
+   :header-rows: 1
+
+   * - device state
+     - requests
+     - other actions
+   * - I
+     - RdCurr, RdShared, RdAny, RdOwn, RdOwnNoData
+     -
+   * - S
+     - RdOwn, RdOwnNoData, CleanEvict, CleanEvictNoData
+     - silent drop
+   * - E
+     - CleanEvict, CleanEvictNoData
+     - silent drop, write (to M)
+   * - M
+     - DirtyEvict
+     -
+
+It also sends BISnpCur, BISnpData or BISnpInv, one at a time, whatever else
+it has outstanding. It answers a snoop from its current state, even with
+its own request outstanding, and it sends the data of a write pull with
+bogus set unless it is still in M.
+
+.. list-table:: Device answers to host snoops
+   :header-rows: 1
+
+   * - device state
+     - SnpInv
+     - SnpData
+   * - I
+     - RspIHitI
+     - RspIHitI
+   * - S or E
+     - RspIHitSE
+     - RspSHitSE or RspIHitSE
+   * - M
+     - RspIFwdM and data
+     - RspSFwdM or RspIFwdM, and data
+
+Each of the eight channels is a slot that holds one message. The device has
+at most one request and one BISnp outstanding for the line, and the host has
+at most one entry for it, so no channel ever needs a second message for one
+line. The model asserts this on every send. The slots are independent, so a
+GO and its data, or a response and its data, arrive in either order. The one
+exception is the egress rule of the specification: an H2D snoop is not
+delivered while a GO that was sent before it is still in its slot.
+
+Properties
+~~~~~~~~~~
+
+The host's own checks are assertions, so a message that the receiver's
+state does not expect stops the run. A ghost variable holds the version of
+the newest value of the line, wherever that value is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - kind
+     - holds when
+   * - single writer
+     - invariant
+     - while an agent or the device holds E or M, nobody else holds the
+       line. A device with an eviction outstanding no longer counts as a
+       holder, because it may not use the line
+   * - directory covers the device
+     - invariant
+     - the device holds at most what the directory expects (S under S or E,
+       E or M under E), or a victim snoop is on its way to it
+   * - directory version is current
+     - invariant
+     - with no entry open, the directory version is the newest, or one
+       behind it while the device holds M
+   * - busy only with an entry
+     - invariant
+     - busy is never left set without an entry
+   * - current reads
+     - assertion
+     - an agent's grant, H2D data to a device that still holds the line, and
+       RdCurr data carry the newest version
+   * - payload check
+     - assertion
+     - device data carries the version that its entry expects (dirty data
+       the next one), and bogus is set exactly when expected
+   * - expected messages
+     - assertion
+     - every response, data, GO and BIRsp is one that its receiver waits for
+   * - every request completes
+     - liveness, deadlock
+     - from every reachable state, a state with no agent request, device
+       request, BISnp or entry outstanding can be reached
+
+Size and run time
+~~~~~~~~~~~~~~~~~
+
+The state is 115 bits. Fields that are idle (an empty slot, a free entry,
+the device's version while it holds nothing) are undefined, so idle states
+do not multiply. Times are wall-clock with four threads, liveness included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - agents
+     - versions
+     - states
+     - rules fired
+     - time
+     - result
+   * - 2
+     - 4
+     - 230,020
+     - 1,184,105
+     - 3.6 s
+     - no error
+   * - 2
+     - 8
+     - 580,636
+     - 3,127,817
+     - 10.5 s
+     - no error
+   * - 3
+     - 4
+     - 675,192
+     - 4,202,783
+     - 18.2 s
+     - no error
+
+The first line is the configuration in the repository. The other two were
+run once to see that a larger size finds nothing new.
+
+Every case that we wanted to see is reached. Rumur's cover statements count
+how often each one is hit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - hits
+   * - DirtyEvict crosses SnpData, the device answers RspSFwdM
+     - 224
+   * - DirtyEvict finds the device at S (data bogus)
+     - 1,008
+   * - DirtyEvict finds the device at I (data bogus)
+     - 1,904
+   * - DirtyEvict misses (data bogus)
+     - 70
+   * - CleanEvict crosses a snoop
+     - 2,688
+   * - agent RdOwn snoops a device at E, which answers RspIFwdM
+     - 1,568
+   * - BISnpInv takes the line from an agent in M
+     - 2,752
+   * - a snoop waits behind an earlier GO
+     - 6,944
+   * - snoop data arrives ahead of its response
+     - 6,552
+
+What we had to decide
+~~~~~~~~~~~~~~~~~~~~~
+
+- The device keeps at most one D2H request outstanding for a line. It sends
+  DirtyEvict only from M and the clean evictions only from S or E, and it
+  neither drops nor writes a line while a request for it is outstanding.
+- A device that has received its GO but not yet its data answers a snoop
+  from the granted state. It cannot forward dirty data then, since it has
+  not written. Waiting for the data first is also legal and is covered,
+  because the device may answer at any later step.
+- After RdOwnNoData the device takes the line's version from the grant. It
+  will write the whole line, and the testbench's device model must do the
+  same to predict the next version.
+- The device steps the version once per ownership, at its first write, to
+  match the rule that dirty data carries the next version.
+- An agent's Read is granted S when another agent or the device holds the
+  line after it, and E only when nobody else does.
+- A write pull that expects bogus data does not set busy, because its state
+  is written by the first pass and no retirement pass would clear it. The
+  line's own transactions still wait for the entry, which they find by
+  address.
+- CleanEvict and CleanEvictNoData that miss still get their GO.
+- When the line leaves the directory its newest value becomes version 0, so
+  a RdCurr that misses returns current data.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model has one line, so the only set conflict is the victim step above.
+It has no region decode, GO-Err, poison, unknown opcodes, timeouts, resets,
+UQID or CQID numbering, parity, or RspVHitV and RspVFwdV, which the host
+logs as errors anyway. Versions wrap at 4 rather than 256. The arbiter's
+order, the replay queue and its credits, and the pipeline's timing belong to
+the pipeline model. A device that blocks snoops behind its own requests is
+not CXL-compliant and is left out, but the counterexamples below show what
+it would do.
+
+What it found
+~~~~~~~~~~~~~
+
+With the decisions above, the rules of the specification hold, and every
+request completes. Three of the decisions are not yet spelled out by the
+specification, and a model that reads the rules the other way fails:
+
+- If a pull that expects bogus data set busy, busy would stay set after the
+  entry is freed, and the way could never again be chosen as a victim.
+- If an agent's Read counted only the other agents, an agent could be
+  granted E while the device holds S.
+- The host holds a device request or BISnp while an entry exists for its
+  line. A device that held the host's snoop until its own request or BISnp
+  completed would deadlock the line.
+
+To see that the checks can fail, we broke one rule at a time in a copy of
+the model under ``build/model/`` and ran it. Every copy failed, and the
+original was run again unchanged. The trace of the first copy below, which
+expects good data from a DirtyEvict that finds the device at S, ends:
+
+.. code-block:: text
+
+   Rule "host retirement pass" fired.
+   line.agent[Agent_1]:Shared
+   line.device:Shared
+   line.version:1
+   Rule "host device request" fired.
+   entry.kind:WritePull
+   entry.bogus:false
+   h2d_rsp.op:GoWritePull
+   Rule "device receives a host response" fired.
+   d2h_data.bogus:true
+   Rule "host device data" fired.
+   Assertion failed: bogus flag not as expected
+
+Each counterexample is a testbench case. The broken rule, the check that
+catches it and the shortest trace found are listed here, with the case that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken rule
+     - check that fails
+     - trace
+     - bench case
+   * - a DirtyEvict at S expects good data
+     - payload check (bogus)
+     - device gets GO-E and writes, agent Read sends SnpData, the device
+       sends DirtyEvict and answers RspSFwdM with the next version, the
+       retirement pass leaves the device at S, the DirtyEvict gets
+       GO_WritePull and its data is bogus
+     - counterexample: dirty evict after SnpData
+   * - a snoop may leave ahead of an earlier GO
+     - directory covers the device
+     - device RdShared gets GO-S, the line is taken as a victim, the SnpInv
+       overtakes the GO and is answered RspIHitI, then GO-S arrives for a
+       line that the directory no longer tracks
+     - counterexample: snoop behind GO
+   * - an agent's Read counts only the other agents
+     - single writer
+     - device RdShared, then agent Read is granted E while GO-S is on its
+       way
+     - counterexample: agent read beside device S
+   * - a pull that expects bogus data sets busy
+     - busy only with an entry
+     - a victim snoop takes M data from the device while its DirtyEvict
+       waits, the DirtyEvict then finds the device at I, and the bogus data
+       frees the entry but leaves busy set
+     - counterexample: bogus pull leaves no busy
+   * - the device holds a snoop while its BISnp is outstanding
+     - deadlock, and liveness when deadlock detection is off
+     - agent Read sends SnpData to a device at E, the device sends
+       CleanEvict and BISnpCur, and the host holds both behind the entry
+     - counterexample: snoop during device BISnp
+   * - the device holds a snoop while its request is outstanding
+     - deadlock
+     - agent Read sends SnpData, the device sends CleanEvict and waits for
+       its GO, which the host holds behind the entry
+     - counterexample: snoop during device request
+   * - a device request is not held by an open snoop entry
+     - second entry for the line
+     - the line is taken as a victim from a device at E, the device writes
+       and sends DirtyEvict, which is taken while the victim entry is open
+     - counterexample: device request during victim snoop
+   * - the retirement pass does not apply RspSFwdM data
+     - current reads (agent)
+     - agent Read snoops a device in M, which answers RspSFwdM, and the
+       agent is granted the old version
+     - counterexample: forwarded dirty data
+   * - a DirtyEvict at E expects the current version
+     - payload check (version)
+     - device RdOwn, write, DirtyEvict
+     - counterexample: dirty evict at E
+   * - the DirtyEvict retirement pass keeps the version
+     - directory version is current
+     - device RdOwn, write, DirtyEvict, data at the next version, retirement
+     - counterexample: dirty evict at E
+   * - device RdOwn data carries the next version
+     - current reads (device)
+     - device RdOwn, data
+     - counterexample: device read version
+
+The cases drive the ports as the traces do, with the bench's device model
+holding or answering messages in the order shown:
+
+- dirty evict after SnpData: after the bogus data, no error event is logged
+  and a device RdShared of the line returns the next version.
+- snoop behind GO: h2d_rsp_ready is held low while the GO-S waits, and
+  misses to four other lines of the set push the line out. The SnpInv must
+  not appear on h2d_req before the GO is taken.
+- agent read beside device S: a BISnpCur after the agent's Read must get
+  BIRspS, and an agent RdOwn must send SnpInv to the device.
+- bogus pull leaves no busy: after the bogus pull, the line's way must be
+  taken by a later miss into the set (no SnpInv to the device's lines in the
+  other ways), and a RdCurr of the line then returns version 0.
+- snoop during device BISnp, and snoop during device request: the device
+  model sends its BISnp or request before it answers the snoop. The host
+  must accept the answer, then send the BIRsp or GO, with no timeout event.
+- device request during victim snoop: the GO_WritePull must not appear
+  before the victim's RspIFwdM and data, and the bogus data that follows is
+  not an error.
+- forwarded dirty data, dirty evict at E and device read version: later
+  reads of the line return the version that the trace predicts.
+
+Pipeline model
+--------------
+
+The pipeline model will be described in this section once it runs.

@@ -367,4 +367,67 @@ holding or answering messages in the order shown:
 Pipeline model
 --------------
 
-The pipeline model will be described in this section once it runs.
+The pipeline model (``model/pipeline.m``) runs the directory pipeline, the
+pending-line table, the replay queue, the arbiter's credits and the egress
+order cycle by cycle. One rule is the clock edge. Between edges the device,
+one agent and the egress ports act, at most one device action and one agent
+action a cycle.
+
+It holds one bank with one set of two ways, three lines, two pending
+entries, two replay slots, egress queues one message deep, versions modulo 3
+and four requests a run from the device and the agent together. It checks
+single writer between the agents and the device, that every H2D data beat
+carries the line's latest version, that a correct device's dirty data
+passes the payload check and none of its messages is logged as an error,
+one entry per line, no busy line at S4 without an entry, that reads and
+writes keep to their bank phases, and that the engine can drain from every
+state, so every transaction completes.
+
+``make model`` finds no error in 2,523,736 states, in 2 minutes 38 seconds on
+four threads, most of it in the drain check. With five requests, 51 million
+states were explored without a safety error, but the drain check did not
+finish in 15 minutes, so the model stays at four.
+
+It leaves out bank 1, BISnp, RdAny, RdCurr, RdOwnNoData, CleanEvictNoData,
+error responses, poison, parity, the timeout, stale UQIDs, the sweep and
+resets, more than one agent, the ingress and egress register stages, and
+egress queues deeper than one.
+
+What the model settled, now in :doc:`specification`: the arbiter grants
+bank *b* in a cycle of phase *b*, so S1 reads in phase *b* and cycle 6
+writes in the other phase; S3 merges exactly two writes (the S5 register and
+one history register); the pending compare is made at S3 and masked at S4;
+the free entry is chosen from the table as it stands at the start of the
+cycle; a transaction held on an entry freed in the same cycle is eligible
+at once; the round-robin victim is the first way at or after the pointer
+that is not busy; replays go by the age of their first hold; and the device
+answers a snoop for a line whose GO it has taken only after the line's data
+has arrived.
+
+Each counterexample, met with one rule switched off, is a bench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - rule switched off
+     - bench run
+   * - snoop behind GO: the SnpInv for A leaves ahead of the GO-S for A, and
+       the agent and the device both end up holding A, one of them in M
+     - egress GO order
+     - ``test=agents``
+   * - retire then same line: a device read after the retirement pass sees
+       busy with no entry
+     - S3 merge
+     - ``test=races``
+   * - victim skips busy: a second SnpInv and a second entry for a busy line
+     - busy skip in victim choice
+     - ``test=victims``
+   * - replay full: a held transaction finds the replay queue full and is
+       lost
+     - replay credit
+     - ``test=replay``
+   * - victim data in hold cycle: a request waits for a free that already
+       happened, and the line deadlocks
+     - same-cycle wake-up
+     - ``test=victims``

@@ -109,6 +109,11 @@ at one every two cycles.
      - the update reaches the bank port register in cycle 5, which drives
        the write in cycle 6, a write phase of the bank
 
+Under the bank phase, only two writes to a bank can be captured after a
+read and before that transaction's own S4: the S5 write of the same-bank
+transaction two cycles ahead, and the one four cycles ahead, held in a
+history register. S3 merges exactly those two.
+
 The pipeline never stalls after S0. A transaction is issued only when every
 egress queue has room for its worst-case output, when a replay slot is free
 for it, and after the post-reset sweep. A transaction that is held at S4
@@ -119,8 +124,9 @@ Victim choice
 
 A miss that allocates takes, among the ways that are not busy, the first
 invalid way, else the first valid way that no agent and not the device
-holds, else the way that the bank's round-robin pointer names (the pointer
-then moves on). A request whose four ways are all busy is held.
+holds, else the first way at or after the bank's round-robin pointer that
+is not busy, and the pointer then moves past it. The pointer moves only on
+such a miss. A request whose four ways are all busy is held.
 
 The victim's agents lose the line at once. When the device holds the victim
 (S or E), the new line is written into the way at once, and the victim's
@@ -139,8 +145,14 @@ device's responses and data find their entry by UQID. A GO needs no entry.
 ``PENDING_ENTRIES`` is 32 (accepted 24 to 48).
 
 At S4 the transaction's line address is compared with every valid entry,
-including the one allocated in the previous cycle. A match holds the
-transaction, which waits in the replay queue until that entry retires. A
+including the one allocated in the previous cycle. The compare is made at S3
+against the entries valid then, masked at S4 with the entries still valid,
+and joined by a compare with the entry allocated in the previous cycle.
+Under the bank phase that last compare cannot hit, because two transactions
+for one line share a bank and reach S4 two cycles apart, and it is kept as a
+guard. A match holds the transaction, which waits in the replay queue until
+that entry retires. A transaction held on an entry that is freed in the same
+cycle is eligible at once. A
 retirement pass of the matching entry itself is forwarded. The free entry is
 chosen a cycle ahead. A transaction that needs an entry when none is free is
 held too.
@@ -160,17 +172,20 @@ Replay queue
 The replay queue holds transactions that were held at S4, each with the
 index of the entry that it waits for (or none, when it waits for a free
 entry or a free way). A transaction waiting for an entry becomes eligible
-when that entry is freed; one waiting for anything else is eligible at once,
-behind older ones. Replays go ahead of new requests. New requests issue only
+when that entry is freed; one waiting for anything else is eligible at once.
+Eligible replays go by the age of their first hold, and a replayed
+transaction keeps its slot and its age. Replays go ahead of new requests. New requests issue only
 while the free replay slots outnumber the transactions in S0 to S4 that could
 be held, and a replayed transaction keeps its slot until its S4 decides.
 
 Arbiter order
 ~~~~~~~~~~~~~
 
-Each cycle the arbiter considers, in order: the sweep, retirement passes,
-replays, BISnp, device requests, then the four agents round-robin. A
-candidate whose bank is not in phase is passed over for one that is.
+Nothing issues while the post-reset sweep runs, which writes through the
+banks' write ports. Then each cycle the arbiter considers, in order:
+retirement passes, replays, BISnp, device requests, then the four agents
+round-robin. A candidate whose bank is not in phase is passed over for one
+that is.
 
 Coherence actions
 -----------------
@@ -247,8 +262,8 @@ frees the entry. The line's transactions still wait for that entry by
 address.
 
 The GO's RspData carries the granted state (GO-I 0011, GO-S 0001, GO-E 0010,
-Error 0100). A GO_WritePull or GO_WritePull_Drop carries the entry index as
-UQID in RspData. A GO for a device request carries the request's CQID, and
+Error 0100). A GO_WritePull carries the entry index as UQID in RspData, and
+a GO_WritePull_Drop, which has no entry, carries 0. A GO for a device request carries the request's CQID, and
 so does its data.
 
 Agent requests
@@ -347,7 +362,9 @@ are independent, and a GO and its data may leave in either order.
 Because the host holds a device request or BISnp while an entry exists for
 its line, the device must answer H2D snoops and send write-pull data
 whatever it has outstanding for the line, BISnp included, as CXL requires.
-A device that waits for its own request first deadlocks the line.
+A device that waits for its own request first deadlocks the line. The
+device is also assumed, as CXL.cache requires, to answer a snoop for a line
+whose GO it has taken only after that line's data has arrived.
 
 Payload check
 -------------

@@ -249,23 +249,175 @@ module foix_hce
   end
 
   // directory, pending-line table, replay and arbiter
-  hce_core #(
+  localparam int SLOT_W = $clog2(REPLAY_SLOTS);
+
+  logic                       s0_valid;
+  txn_t                       s0_txn;
+  logic                       s0_replayed;
+  logic [SLOT_W-1:0]          s0_slot;
+  logic                       s3_valid;
+  logic [ADDR_W-1:0]          s3_addr;
+  logic                       s4_valid;
+  logic [ADDR_W-1:0]          s4_addr;
+  logic                       s4_retire;
+  logic [ENTRY_W-1:0]         s4_entry;
+  logic                       match_hit;
+  logic [ENTRY_W-1:0]         match_entry;
+  logic                       free_valid;
+  logic [ENTRY_W-1:0]         free_index;
+  logic                       alloc_valid;
+  logic [1:0]                 alloc_kind;
+  logic [ADDR_W-1:0]          alloc_addr;
+  logic [VER_W-1:0]           alloc_version;
+  logic                       alloc_snoop_inv;
+  logic                       alloc_device_e;
+  logic [1:0]                 alloc_agent;
+  logic [1:0]                 alloc_agent_op;
+  logic                       retire_free;
+  logic                       phase;
+  logic                       retire_valid;
+  txn_t                       retire_txn;
+  logic                       retire_grant;
+  logic [ENTRY_W-1:0]         retire_grant_entry;
+  logic [PENDING_ENTRIES-1:0] entry_freed;
+  logic                       hold_valid;
+  txn_t                       hold_txn;
+  logic                       hold_replayed;
+  logic [SLOT_W-1:0]          hold_slot;
+  logic                       hold_wait;
+  logic [ENTRY_W-1:0]         hold_entry;
+  logic                       release_valid;
+  logic [SLOT_W-1:0]          release_slot;
+  logic [1:0]                 replay_valid;
+  txn_t [1:0]                 replay_txn;
+  logic [1:0][SLOT_W-1:0]     replay_slot;
+  logic [SLOT_W:0]            replay_free;
+  logic                       replay_grant;
+  logic [SLOT_W-1:0]          replay_grant_slot;
+  logic                       replay_active;
+  logic                       pending_gclk;
+
+  hce_arbiter u_arbiter (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .sweep_done         (sweep_done),
+    .phase              (phase),
+    .retire_valid       (retire_valid),
+    .retire_txn         (retire_txn),
+    .retire_grant       (retire_grant),
+    .retire_grant_entry (retire_grant_entry),
+    .replay_valid       (replay_valid),
+    .replay_txn         (replay_txn),
+    .replay_slot        (replay_slot),
+    .replay_free        (replay_free),
+    .replay_grant       (replay_grant),
+    .replay_grant_slot  (replay_grant_slot),
+    .bisnp_valid        (bisnp_txn_valid),
+    .bisnp_ready        (bisnp_txn_ready),
+    .bisnp_txn          (bisnp_txn),
+    .dev_req_valid      (dev_req_valid),
+    .dev_req_ready      (dev_req_ready),
+    .dev_req_txn        (dev_req_txn),
+    .agent_valid        (agent_valid),
+    .agent_ready        (agent_ready),
+    .agent_txn          (agent_txn),
+    .h2d_req_push       (h2d_req_push),
+    .h2d_rsp_push       (h2d_rsp_push),
+    .h2d_data_push      (h2d_data_push),
+    .birsp_push         (birsp_push),
+    .h2d_req_pop        (h2d_req_pop),
+    .h2d_rsp_pop        (h2d_rsp_pop),
+    .h2d_data_pop       (h2d_data_pop),
+    .birsp_pop          (birsp_pop),
+    .s0_valid           (s0_valid),
+    .s0_txn             (s0_txn),
+    .s0_replayed        (s0_replayed),
+    .s0_slot            (s0_slot)
+  );
+
+  hce_dir_pipe u_dir_pipe (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .sweep_done       (sweep_done),
+    .s0_valid         (s0_valid),
+    .s0_txn           (s0_txn),
+    .s0_replayed      (s0_replayed),
+    .s0_slot          (s0_slot),
+    .s3_valid         (s3_valid),
+    .s3_addr          (s3_addr),
+    .s4_valid         (s4_valid),
+    .s4_addr          (s4_addr),
+    .s4_retire        (s4_retire),
+    .s4_entry         (s4_entry),
+    .match_hit        (match_hit),
+    .match_entry      (match_entry),
+    .free_valid       (free_valid),
+    .free_index       (free_index),
+    .alloc_valid      (alloc_valid),
+    .alloc_kind       (alloc_kind),
+    .alloc_addr       (alloc_addr),
+    .alloc_version    (alloc_version),
+    .alloc_snoop_inv  (alloc_snoop_inv),
+    .alloc_device_e   (alloc_device_e),
+    .alloc_agent      (alloc_agent),
+    .alloc_agent_op   (alloc_agent_op),
+    .retire_free      (retire_free),
+    .hold_valid       (hold_valid),
+    .hold_txn         (hold_txn),
+    .hold_replayed    (hold_replayed),
+    .hold_slot        (hold_slot),
+    .hold_wait        (hold_wait),
+    .hold_entry       (hold_entry),
+    .release_valid    (release_valid),
+    .release_slot     (release_slot),
+    .h2d_req_push     (h2d_req_push),
+    .h2d_req_msg      (h2d_req_msg),
+    .h2d_rsp_push     (h2d_rsp_push),
+    .h2d_rsp_msg      (h2d_rsp_msg),
+    .h2d_data_push    (h2d_data_push),
+    .h2d_data_msg     (h2d_data_msg),
+    .birsp_push       (birsp_push),
+    .birsp_msg        (birsp_msg),
+    .pipe_event_valid (pipe_event_valid),
+    .pipe_event       (pipe_event),
+    .txn_done         (txn_done)
+  );
+
+  hce_pending #(
     .PENDING_ENTRIES (PENDING_ENTRIES)
-  ) u_core (
+  ) u_pending (
     .clk                 (core_clk),
     .rst                 (core_rst),
     .scan_en             (scan_en),
-    .sweep_done          (sweep_done),
+    .gclk                (pending_gclk),
     .timeout_limit       (timeout_limit),
-    .dev_req_valid       (dev_req_valid),
-    .dev_req_ready       (dev_req_ready),
-    .dev_req_txn         (dev_req_txn),
-    .bisnp_valid         (bisnp_txn_valid),
-    .bisnp_ready         (bisnp_txn_ready),
-    .bisnp_txn           (bisnp_txn),
-    .agent_valid         (agent_valid),
-    .agent_ready         (agent_ready),
-    .agent_txn           (agent_txn),
+    .replay_active       (replay_active),
+    .s3_valid            (s3_valid),
+    .s3_addr             (s3_addr),
+    .s4_valid            (s4_valid),
+    .s4_addr             (s4_addr),
+    .s4_retire           (s4_retire),
+    .s4_entry            (s4_entry),
+    .match_hit           (match_hit),
+    .match_entry         (match_entry),
+    .free_valid          (free_valid),
+    .free_index          (free_index),
+    .alloc_valid         (alloc_valid),
+    .alloc_kind          (alloc_kind),
+    .alloc_addr          (alloc_addr),
+    .alloc_version       (alloc_version),
+    .alloc_snoop_inv     (alloc_snoop_inv),
+    .alloc_device_e      (alloc_device_e),
+    .alloc_agent         (alloc_agent),
+    .alloc_agent_op      (alloc_agent_op),
+    .retire_free         (retire_free),
+    .retire_bank         (phase),
+    .retire_valid        (retire_valid),
+    .retire_txn          (retire_txn),
+    .retire_grant        (retire_grant),
+    .retire_grant_entry  (retire_grant_entry),
+    .entry_freed         (entry_freed),
     .rsp_valid           (rsp_valid),
     .rsp_opcode          (rsp_opcode),
     .rsp_uqid            (rsp_uqid),
@@ -279,25 +431,33 @@ module foix_hce
     .data_bogus          (data_bogus),
     .data_poison         (data_poison),
     .data_mismatch       (data_mismatch),
-    .h2d_req_push        (h2d_req_push),
-    .h2d_req_msg         (h2d_req_msg),
-    .h2d_rsp_push        (h2d_rsp_push),
-    .h2d_rsp_msg         (h2d_rsp_msg),
-    .h2d_data_push       (h2d_data_push),
-    .h2d_data_msg        (h2d_data_msg),
-    .birsp_push          (birsp_push),
-    .birsp_msg           (birsp_msg),
-    .h2d_req_pop         (h2d_req_pop),
-    .h2d_rsp_pop         (h2d_rsp_pop),
-    .h2d_data_pop        (h2d_data_pop),
-    .birsp_pop           (birsp_pop),
-    .pipe_event_valid    (pipe_event_valid),
-    .pipe_event          (pipe_event),
     .pending_event_valid (pending_event_valid),
     .pending_event       (pending_event),
-    .txn_done            (txn_done),
     .latency_valid       (latency_valid),
     .latency_cycles      (latency_cycles)
+  );
+
+  hce_replay #(
+    .PENDING_ENTRIES (PENDING_ENTRIES)
+  ) u_replay (
+    .clk             (pending_gclk),
+    .rst             (core_rst),
+    .hold_valid      (hold_valid),
+    .hold_txn        (hold_txn),
+    .hold_replayed   (hold_replayed),
+    .hold_slot       (hold_slot),
+    .hold_wait       (hold_wait),
+    .hold_entry      (hold_entry),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
+    .entry_freed     (entry_freed),
+    .candidate_valid (replay_valid),
+    .candidate_txn   (replay_txn),
+    .candidate_slot  (replay_slot),
+    .grant_valid     (replay_grant),
+    .grant_slot      (replay_grant_slot),
+    .free_slots      (replay_free),
+    .active          (replay_active)
   );
 
   // egress

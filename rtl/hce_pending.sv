@@ -1,0 +1,570 @@
+// Pending-line table: one entry per device exchange in flight, indexed by UQID
+//
+// S4 allocates an entry for a snoop, a victim snoop or a write pull. The entry
+// collects the device's response and data, then either frees itself (victim,
+// bogus pull) or asks the arbiter for a retirement pass that frees it at S4.
+// Every S3 address is compared with the table a cycle early, so S4 only masks
+// the registered match with the entries still valid and checks the entry that
+// was allocated in the previous cycle.
+module hce_pending
+  import hce_pkg::*;
+#(
+  parameter int PENDING_ENTRIES = 32
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  output logic                        gclk,
+  input  logic [15:0]                 timeout_limit,
+  input  logic                        replay_active,
+
+  // pipeline compare
+  input  logic                        s3_valid,
+  input  logic [ADDR_W-1:0]           s3_addr,
+  input  logic                        s4_valid,
+  input  logic [ADDR_W-1:0]           s4_addr,
+  input  logic                        s4_retire,
+  input  logic [ENTRY_W-1:0]          s4_entry,
+  output logic                        match_hit,
+  output logic [ENTRY_W-1:0]          match_entry,
+
+  // allocation and retirement at S4
+  output logic                        free_valid,
+  output logic [ENTRY_W-1:0]          free_index,
+  input  logic                        alloc_valid,
+  input  logic [1:0]                  alloc_kind,
+  input  logic [ADDR_W-1:0]           alloc_addr,
+  input  logic [VER_W-1:0]            alloc_version,
+  input  logic                        alloc_snoop_inv,
+  input  logic                        alloc_device_e,
+  input  logic [1:0]                  alloc_agent,
+  input  logic [1:0]                  alloc_agent_op,
+  input  logic                        retire_free,
+
+  // retirement pass for the bank the arbiter serves this cycle
+  input  logic                        retire_bank,
+  output logic                        retire_valid,
+  output txn_t                        retire_txn,
+  input  logic                        retire_grant,
+  input  logic [ENTRY_W-1:0]          retire_grant_entry,
+  output logic [PENDING_ENTRIES-1:0]  entry_freed,
+
+  // device responses and data
+  input  logic                        rsp_valid,
+  input  logic [4:0]                  rsp_opcode,
+  input  logic [ID_W-1:0]             rsp_uqid,
+  input  logic [ID_W-1:0]             lookup_uqid,
+  output logic                        lookup_valid,
+  output logic [ADDR_W-1:0]           lookup_addr,
+  output logic [VER_W-1:0]            lookup_version,
+  output logic                        lookup_bogus,
+  input  logic                        data_valid,
+  input  logic [ID_W-1:0]             data_uqid,
+  input  logic                        data_bogus,
+  input  logic                        data_poison,
+  input  logic                        data_mismatch,
+
+  // statistics
+  output logic                        pending_event_valid,
+  output event_t                      pending_event,
+  output logic                        latency_valid,
+  output logic [15:0]                 latency_cycles
+);
+
+  localparam int N = PENDING_ENTRIES;
+  localparam int INDEX_W = $clog2(N);
+  localparam logic [1:0] KIND_SNOOP = 2'd0;
+  localparam logic [1:0] KIND_VICTIM = 2'd1;
+  localparam logic [1:0] KIND_PULL = 2'd2;
+  localparam logic [1:0] KIND_BOGUS = 2'd3;
+
+  // branch clock
+  logic [N-1:0] valid;
+  logic         clock_enable;
+
+  assign clock_enable = rst | (|valid) | s3_valid | s4_valid | rsp_valid | data_valid | replay_active
+                      | latency_valid;
+
+  hce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // entry indices at the table's own width
+  logic [INDEX_W-1:0] alloc_index;
+  logic [INDEX_W-1:0] s4_index;
+  logic [INDEX_W-1:0] grant_index;
+
+  assign alloc_index = free_index[INDEX_W-1:0];
+  assign s4_index = s4_entry[INDEX_W-1:0];
+  assign grant_index = retire_grant_entry[INDEX_W-1:0];
+
+  // entry fields
+  logic [N-1:0][1:0]        kind;
+  logic [N-1:0][ADDR_W-1:0] addr;
+  logic [N-1:0][VER_W-1:0]  version;
+  logic [N-1:0]             entry_bank;
+  logic [N-1:0]             snoop_inv;
+  logic [N-1:0]             device_e;
+  logic [N-1:0][1:0]        agent;
+  logic [N-1:0][1:0]        agent_op;
+  logic [N-1:0]             has_rsp;
+  logic [N-1:0][1:0]        device_after;
+  logic [N-1:0]             forward;
+  logic [N-1:0]             has_data;
+  logic [N-1:0]             issued;
+  logic [N-1:0]             timed_out;
+  logic [N-1:0][15:0]       stamp;
+  logic [15:0]              now;
+
+  // Table reads go through binary mux trees built here, because an indexed
+  // part-select of the packed table synthesizes into a wide shifter.
+  localparam int RECORD_W = ADDR_W + VER_W + 9;
+
+  logic [N-1:0][RECORD_W-1:0] record;
+  logic [N-1:0][RECORD_W-1:0] stamp_record;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      record[e] = {addr[e], version[e], kind[e], agent[e], agent_op[e], forward[e], device_after[e]};
+      stamp_record[e] = RECORD_W'(stamp[e]);
+    end
+  end
+
+  function automatic logic [RECORD_W-1:0] select(input logic [N-1:0][RECORD_W-1:0] table_in,
+                                                 input logic [INDEX_W-1:0] index);
+    logic [(1 << INDEX_W)-1:0][RECORD_W-1:0] level;
+    level = '0;
+    for (int e = 0; e < N; e++) begin
+      level[e] = table_in[e];
+    end
+    for (int l = 0; l < INDEX_W; l++) begin
+      for (int e = 0; e < ((1 << INDEX_W) >> (l + 1)); e++) begin
+        level[e] = index[l] ? level[2 * e + 1] : level[2 * e];
+      end
+    end
+    return level[0];
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] record_addr(input logic [RECORD_W-1:0] r);
+    return r[RECORD_W-1:VER_W+9];
+  endfunction
+
+  function automatic logic [VER_W-1:0] record_version(input logic [RECORD_W-1:0] r);
+    return r[VER_W+8:9];
+  endfunction
+
+  function automatic logic [1:0] record_kind(input logic [RECORD_W-1:0] r);
+    return r[8:7];
+  endfunction
+
+  // completion
+  logic [N-1:0] complete;
+  logic [N-1:0] self_free;
+  logic [N-1:0] wants_pass;
+  logic [N-1:0] waits_data;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      if (kind[e] == KIND_SNOOP || kind[e] == KIND_VICTIM) begin
+        complete[e] = valid[e] & has_rsp[e] & (~forward[e] | has_data[e]);
+        waits_data[e] = valid[e] & ~has_data[e] & (~has_rsp[e] | forward[e]);
+      end else begin
+        complete[e] = valid[e] & has_data[e];
+        waits_data[e] = valid[e] & ~has_data[e];
+      end
+      self_free[e] = complete[e] & (kind[e] == KIND_VICTIM | kind[e] == KIND_BOGUS);
+      wants_pass[e] = complete[e] & ~issued[e] & (kind[e] == KIND_SNOOP | kind[e] == KIND_PULL);
+    end
+  end
+
+  // free entry for the next cycle, chosen from the table as it stands
+  logic [N-1:0]       free_mask;
+  logic               first_valid;
+  logic [ENTRY_W-1:0] first_index;
+  logic               second_valid;
+  logic [ENTRY_W-1:0] second_index;
+
+  always_comb begin
+    free_mask = ~valid;
+    if (free_valid) begin
+      free_mask[alloc_index] = 1'b0;
+    end
+    first_valid = 1'b0;
+    first_index = '0;
+    second_valid = 1'b0;
+    second_index = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        first_valid = 1'b1;
+        first_index = ENTRY_W'(e);
+      end
+      if (free_mask[e]) begin
+        second_valid = 1'b1;
+        second_index = ENTRY_W'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+    end else if (alloc_valid) begin
+      free_valid <= second_valid;
+      free_index <= second_index;
+    end else begin
+      free_valid <= first_valid;
+      free_index <= first_index;
+    end
+  end
+
+  // S3 compare, registered for S4
+  logic [N-1:0]       match_q;
+  logic               last_alloc_valid;
+  logic [ADDR_W-1:0]  last_alloc_addr;
+  logic [ENTRY_W-1:0] last_alloc_index;
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < N; e++) begin
+      match_q[e] <= s3_valid & valid[e] & (addr[e] == s3_addr);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      last_alloc_valid <= 1'b0;
+    end else begin
+      last_alloc_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (alloc_valid) begin
+      last_alloc_addr <= alloc_addr;
+      last_alloc_index <= free_index;
+    end
+  end
+
+  // S4 hold decision: mask, reduce and the one compare with last cycle's entry
+  logic [N-1:0] match_live;
+  logic         last_alloc_match;
+
+  always_comb begin
+    match_live = match_q & valid;
+    if (s4_retire) begin
+      match_live[s4_index] = 1'b0;
+    end
+  end
+
+  assign last_alloc_match = last_alloc_valid & (last_alloc_addr == s4_addr);
+  assign match_hit = s4_valid & ((|match_live) | last_alloc_match);
+
+  always_comb begin
+    match_entry = last_alloc_index;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (match_live[e]) begin
+        match_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  // response decode
+  logic               rsp_in_range;
+  logic [INDEX_W-1:0] rsp_index;
+  logic               rsp_known;
+  logic               rsp_expected;
+  logic               rsp_accepted;
+  logic               rsp_forward;
+  logic [1:0]         rsp_device;
+  logic               rsp_stale;
+  logic               rsp_error;
+  logic               rsp_data_error;
+
+  assign rsp_in_range = rsp_uqid < ID_W'(N);
+  assign rsp_index = INDEX_W'(rsp_uqid);
+  assign rsp_known = rsp_in_range && valid[rsp_index];
+  assign rsp_expected = rsp_known && (kind[rsp_index] == KIND_SNOOP || kind[rsp_index] == KIND_VICTIM)
+                      && !has_rsp[rsp_index];
+
+  always_comb begin
+    rsp_accepted = 1'b0;
+    rsp_forward = 1'b0;
+    rsp_device = MESI_I;
+    case (rsp_opcode)
+      RSP_IHITI, RSP_IHITSE: begin
+        rsp_accepted = 1'b1;
+      end
+      RSP_SHITSE: begin
+        rsp_accepted = ~snoop_inv[rsp_index];
+        rsp_device = MESI_S;
+      end
+      RSP_SFWDM: begin
+        rsp_accepted = ~snoop_inv[rsp_index] & device_e[rsp_index];
+        rsp_forward = 1'b1;
+        rsp_device = MESI_S;
+      end
+      RSP_IFWDM: begin
+        rsp_accepted = device_e[rsp_index];
+        rsp_forward = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if (!rsp_accepted) begin
+      rsp_forward = 1'b0;
+      rsp_device = MESI_I;
+    end
+  end
+
+  assign rsp_stale = rsp_valid & ~rsp_known;
+  assign rsp_error = rsp_valid & rsp_known & (~rsp_expected | ~rsp_accepted);
+  assign rsp_data_error = rsp_valid & rsp_expected & has_data[rsp_index] & ~rsp_forward;
+
+  // data decode; the payload itself was checked in ingress
+  logic               data_in_range;
+  logic [INDEX_W-1:0] data_index;
+  logic               data_known;
+  logic               data_expected;
+  logic               data_stale;
+  logic [5:0]         data_code;
+  logic               data_error;
+
+  assign data_in_range = data_uqid < ID_W'(N);
+  assign data_index = INDEX_W'(data_uqid);
+  assign data_known = data_in_range && valid[data_index];
+  assign data_expected = data_known && waits_data[data_index];
+  assign data_stale = data_valid & ~data_known;
+
+  always_comb begin
+    data_error = data_valid & data_known;
+    data_code = EV_DATA_UNEXPECTED;
+    if (!data_expected) begin
+      data_code = EV_DATA_UNEXPECTED;
+    end else if (data_poison) begin
+      data_code = EV_POISON;
+    end else if (kind[data_index] == KIND_BOGUS) begin
+      data_error = data_valid & ~data_bogus;
+      data_code = EV_BOGUS_MISSING;
+    end else if (data_bogus) begin
+      data_code = EV_BOGUS_UNEXPECTED;
+    end else begin
+      data_error = data_valid & data_mismatch;
+      data_code = EV_PAYLOAD_MISMATCH;
+    end
+  end
+
+  // lookup for the payload check in ingress
+  logic               lookup_in_range;
+  logic [INDEX_W-1:0] lookup_index;
+
+  assign lookup_in_range = lookup_uqid < ID_W'(N);
+  assign lookup_index = INDEX_W'(lookup_uqid);
+  logic [RECORD_W-1:0] lookup_record;
+
+  assign lookup_record = select(record, lookup_index);
+  assign lookup_valid = lookup_in_range && waits_data[lookup_index];
+  assign lookup_addr = record_addr(lookup_record);
+  assign lookup_version = record_version(lookup_record) + 1'b1;
+  assign lookup_bogus = record_kind(lookup_record) == KIND_BOGUS;
+
+  // timeout scan, one entry a cycle
+  logic [INDEX_W-1:0] scan_index;
+  logic               scan_hit;
+  logic [15:0]        scan_age;
+
+  assign scan_age = now - 16'(select(stamp_record, scan_index));
+  assign scan_hit = (timeout_limit != '0) && valid[scan_index] && !timed_out[scan_index]
+                 && (scan_age >= timeout_limit);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      scan_index <= '0;
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+      if (scan_index == INDEX_W'(N - 1)) begin
+        scan_index <= '0;
+      end else begin
+        scan_index <= scan_index + 1'b1;
+      end
+    end
+  end
+
+  // events: data first, then the response, then the timeout
+  logic timeout_event;
+
+  assign timeout_event = scan_hit & ~(data_stale | data_error) & ~(rsp_stale | rsp_error | rsp_data_error);
+
+  logic               event_data;
+  logic               event_rsp;
+  logic [INDEX_W-1:0] event_index;
+  logic               event_known;
+  logic [RECORD_W-1:0] retire_record;
+  logic [RECORD_W-1:0] shared_record;
+
+  assign event_data = data_stale | data_error;
+  assign event_rsp = rsp_stale | rsp_error | rsp_data_error;
+  assign event_index = event_data ? data_index : event_rsp ? rsp_index : scan_index;
+  assign event_known = event_data ? data_known : event_rsp ? rsp_known : 1'b1;
+
+  always_comb begin
+    pending_event_valid = event_data | event_rsp | timeout_event;
+    pending_event.addr = event_known ? record_addr(shared_record) : '0;
+    if (event_data) begin
+      pending_event.code = data_stale ? EV_STALE_ID : data_code;
+      pending_event.id = data_uqid;
+    end else if (event_rsp) begin
+      pending_event.code = rsp_stale ? EV_STALE_ID :
+                           rsp_data_error ? EV_DATA_UNEXPECTED : EV_RSP_UNEXPECTED;
+      pending_event.id = rsp_uqid;
+    end else begin
+      pending_event.code = EV_TIMEOUT;
+      pending_event.id = ID_W'(scan_index);
+    end
+  end
+
+  // retirement candidate, the lowest entry of the bank in phase
+  logic [INDEX_W-1:0]  retire_pick;
+  logic                retire_found;
+
+  always_comb begin
+    retire_pick = '0;
+    retire_found = 1'b0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (wants_pass[e] && entry_bank[e] == retire_bank) begin
+        retire_found = 1'b1;
+        retire_pick = INDEX_W'(e);
+      end
+    end
+  end
+
+  // An event borrows the retirement read port for its address, and the
+  // retirement pass waits a cycle, to save a second wide read of the table.
+  assign shared_record = select(record, pending_event_valid ? event_index : retire_pick);
+  assign retire_valid = retire_found & ~pending_event_valid;
+  assign retire_record = shared_record;
+
+  always_comb begin
+    retire_txn = '0;
+    retire_txn.source = SRC_RETIRE;
+    retire_txn.opcode = (record_kind(retire_record) == KIND_PULL) ? D2H_DIRTYEVICT : {3'b000, retire_record[4:3]};
+    retire_txn.id = ID_W'({record_kind(retire_record) == KIND_PULL, retire_record[2:0]});
+    retire_txn.agent = retire_record[6:5];
+    retire_txn.addr = record_addr(retire_record);
+    retire_txn.entry = ENTRY_W'(retire_pick);
+  end
+
+  // frees
+  always_comb begin
+    entry_freed = self_free;
+    if (retire_free) begin
+      entry_freed[s4_index] = 1'b1;
+    end
+  end
+
+  // entry state, written through one-hot enables
+  logic [N-1:0] alloc_hot;
+  logic [N-1:0] rsp_hot;
+  logic [N-1:0] data_hot;
+  logic [N-1:0] grant_hot;
+  logic [N-1:0] timeout_hot;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      alloc_hot[e] = alloc_valid & (alloc_index == INDEX_W'(e));
+      rsp_hot[e] = rsp_valid & rsp_expected & (rsp_index == INDEX_W'(e));
+      data_hot[e] = data_valid & data_expected & (data_index == INDEX_W'(e));
+      grant_hot[e] = retire_grant & (grant_index == INDEX_W'(e));
+      timeout_hot[e] = timeout_event & (scan_index == INDEX_W'(e));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      valid <= '0;
+      has_rsp <= '0;
+      has_data <= '0;
+      issued <= '0;
+      timed_out <= '0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (alloc_hot[e]) begin
+          valid[e] <= 1'b1;
+          has_rsp[e] <= 1'b0;
+          has_data[e] <= 1'b0;
+          issued[e] <= 1'b0;
+          timed_out[e] <= 1'b0;
+        end else begin
+          if (entry_freed[e]) begin
+            valid[e] <= 1'b0;
+          end
+          if (rsp_hot[e]) begin
+            has_rsp[e] <= 1'b1;
+          end
+          if (data_hot[e]) begin
+            has_data[e] <= 1'b1;
+          end
+          if (grant_hot[e]) begin
+            issued[e] <= 1'b1;
+          end
+          if (timeout_hot[e]) begin
+            timed_out[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_hot[e]) begin
+        kind[e] <= alloc_kind;
+        addr[e] <= alloc_addr;
+        entry_bank[e] <= alloc_addr[0];
+        version[e] <= alloc_version;
+        snoop_inv[e] <= alloc_snoop_inv;
+        device_e[e] <= alloc_device_e;
+        agent[e] <= alloc_agent;
+        agent_op[e] <= alloc_agent_op;
+        stamp[e] <= now;
+      end
+      if (rsp_hot[e]) begin
+        device_after[e] <= rsp_device;
+        forward[e] <= rsp_forward;
+      end
+    end
+  end
+
+  // entry life, reported once per cycle with the retirement first
+  logic [INDEX_W-1:0] free_pick;
+
+  always_comb begin
+    free_pick = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (self_free[e]) begin
+        free_pick = INDEX_W'(e);
+      end
+    end
+    if (retire_free) begin
+      free_pick = s4_index;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      latency_valid <= 1'b0;
+    end else begin
+      latency_valid <= retire_free | (|self_free);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (retire_free || (|self_free)) begin
+      latency_cycles <= now - 16'(select(stamp_record, free_pick));
+    end
+  end
+
+endmodule

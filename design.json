@@ -25,25 +25,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "mgmt_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "foix_hce_tb",
-    "files": ["tb/foix_hce_tb.sv"],
+    "files": [
+      "tb/hce_tb_pkg.sv",
+      "tb/hce_ref_model.sv",
+      "tb/hce_device_model.sv",
+      "tb/hce_mgmt_driver.sv",
+      "tb/foix_hce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=first_beat",
+      "+test=regions",
+      "+test=errors",
+      "+test=agents",
+      "+test=victims",
+      "+test=replay",
+      "+test=races",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/hce_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/foix_hce.sdc"]},
-  "goal": {"figure": "bench_alternating_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["WB2AXIP addrdecode.v, Purpose section"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/foix_hce.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_alternating_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "WB2AXIP addrdecode.v, Purpose section"
+    ]
+  }
 }

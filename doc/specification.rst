@@ -126,7 +126,7 @@ A miss that allocates takes, among the ways that are not busy, the first
 invalid way, else the first valid way that no agent and not the device
 holds, else the first way at or after the bank's round-robin pointer that
 is not busy, and the pointer then moves past it. The pointer moves only on
-such a miss. A request whose four ways are all busy is held.
+such a miss, and reset sets it to way 0. A request whose four ways are all busy is held.
 
 The victim's agents lose the line at once. When the device holds the victim
 (S or E), the new line is written into the way at once, and the victim's
@@ -426,15 +426,19 @@ ends. Sending it again succeeds.
 Checker, counters and event log
 -------------------------------
 
-The checker counts messages of each of the eight link channels, errors,
-core cycles, completed transactions and the longest device round trip (an
+The checker counts messages of each of the eight link channels, errors
+(every event, whether logged or dropped), core cycles, completed
+transactions (device requests, BISnp and agent requests that finish at S4,
+not retirement passes or holds) and the longest device round trip (an
 entry's life in cycles, kept in 16 bits). Events reach the single-ported
 event log through a four-entry FIFO. At most one event a cycle enters the
 FIFO, the pipeline's event winning over the pending table's, and the log
 takes one record a cycle, because its writes go ahead of readout. The FIFO
 therefore does not fill in practice. An event that loses in its cycle, or
 finds the log holding 128 records, is dropped and counted. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
-57:46, line address in 45:0), read out oldest first through the registers.
+57:46, line address in 45:0), read out oldest first through the registers. The ID field holds the
+transaction's CQID or BITag for pipeline events (0 for an agent's), and the
+entry's UQID for pending-table events, the timeout included. Events from different channels may be logged in either order.
 
 Verification figures
 --------------------

@@ -1,0 +1,1636 @@
+// foix-hce top-level testbench
+`timescale 1ns / 1ps
+
+module foix_hce_tb;
+  import hce_pkg::*;
+  import hce_tb_pkg::*;
+  import hce_ref_pkg::*;
+
+  localparam int ENTRIES = 32;
+  localparam int SWEEP_CYCLES = 256;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_COUNTER = 12'h400;
+  localparam logic [11:0] REG_LOG_STATUS = 12'h480;
+  localparam logic [11:0] REG_LOG_LO = 12'h484;
+  localparam logic [11:0] REG_LOG_HI = 12'h488;
+  localparam logic [31:0] ID_VALUE = 32'h4843_4501;
+
+  localparam int COUNT_ERRORS = 8;
+  localparam int COUNT_CYCLES = 9;
+  localparam int COUNT_LATENCY = 11;
+  localparam int COUNT_DROPPED = 12;
+
+  // clocks and resets
+  real  core_period;
+  logic core_clk;
+  logic mgmt_clk;
+  logic core_rst_n;
+  logic mgmt_rst_n;
+
+  // link
+  logic         d2h_req_valid;
+  logic         d2h_req_ready;
+  logic [4:0]   d2h_req_opcode;
+  logic [11:0]  d2h_req_cqid;
+  logic         d2h_req_nt;
+  logic [51:6]  d2h_req_addr;
+  logic         d2h_rsp_valid;
+  logic         d2h_rsp_ready;
+  logic [4:0]   d2h_rsp_opcode;
+  logic [11:0]  d2h_rsp_uqid;
+  logic         d2h_data_valid;
+  logic         d2h_data_ready;
+  logic [11:0]  d2h_data_uqid;
+  logic         d2h_data_bogus;
+  logic         d2h_data_poison;
+  logic [511:0] d2h_data_payload;
+  logic         bisnp_valid;
+  logic         bisnp_ready;
+  logic [3:0]   bisnp_opcode;
+  logic [11:0]  bisnp_bitag;
+  logic [51:6]  bisnp_addr;
+  logic         h2d_req_valid;
+  logic         h2d_req_ready;
+  logic [2:0]   h2d_req_opcode;
+  logic [11:0]  h2d_req_uqid;
+  logic [51:6]  h2d_req_addr;
+  logic         h2d_rsp_valid;
+  logic         h2d_rsp_ready;
+  logic [3:0]   h2d_rsp_opcode;
+  logic [11:0]  h2d_rsp_rspdata;
+  logic [1:0]   h2d_rsp_rsppre;
+  logic [11:0]  h2d_rsp_cqid;
+  logic         h2d_data_valid;
+  logic         h2d_data_ready;
+  logic [11:0]  h2d_data_cqid;
+  logic         h2d_data_goerr;
+  logic         h2d_data_poison;
+  logic [511:0] h2d_data_payload;
+  logic         birsp_valid;
+  logic         birsp_ready;
+  logic [3:0]   birsp_opcode;
+  logic [11:0]  birsp_bitag;
+
+  // management and test
+  logic         mgmt_in_valid;
+  logic         mgmt_in_ready;
+  logic [31:0]  mgmt_in_data;
+  logic         mgmt_in_last;
+  logic         mgmt_out_valid;
+  logic         mgmt_out_ready;
+  logic [31:0]  mgmt_out_data;
+  logic         mgmt_out_last;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  foix_hce dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .mgmt_clk         (mgmt_clk),
+    .mgmt_rst_n       (mgmt_rst_n),
+    .d2h_req_valid    (d2h_req_valid),
+    .d2h_req_ready    (d2h_req_ready),
+    .d2h_req_opcode   (d2h_req_opcode),
+    .d2h_req_cqid     (d2h_req_cqid),
+    .d2h_req_nt       (d2h_req_nt),
+    .d2h_req_addr     (d2h_req_addr),
+    .d2h_rsp_valid    (d2h_rsp_valid),
+    .d2h_rsp_ready    (d2h_rsp_ready),
+    .d2h_rsp_opcode   (d2h_rsp_opcode),
+    .d2h_rsp_uqid     (d2h_rsp_uqid),
+    .d2h_data_valid   (d2h_data_valid),
+    .d2h_data_ready   (d2h_data_ready),
+    .d2h_data_uqid    (d2h_data_uqid),
+    .d2h_data_bogus   (d2h_data_bogus),
+    .d2h_data_poison  (d2h_data_poison),
+    .d2h_data_payload (d2h_data_payload),
+    .bisnp_valid      (bisnp_valid),
+    .bisnp_ready      (bisnp_ready),
+    .bisnp_opcode     (bisnp_opcode),
+    .bisnp_bitag      (bisnp_bitag),
+    .bisnp_addr       (bisnp_addr),
+    .h2d_req_valid    (h2d_req_valid),
+    .h2d_req_ready    (h2d_req_ready),
+    .h2d_req_opcode   (h2d_req_opcode),
+    .h2d_req_uqid     (h2d_req_uqid),
+    .h2d_req_addr     (h2d_req_addr),
+    .h2d_rsp_valid    (h2d_rsp_valid),
+    .h2d_rsp_ready    (h2d_rsp_ready),
+    .h2d_rsp_opcode   (h2d_rsp_opcode),
+    .h2d_rsp_rspdata  (h2d_rsp_rspdata),
+    .h2d_rsp_rsppre   (h2d_rsp_rsppre),
+    .h2d_rsp_cqid     (h2d_rsp_cqid),
+    .h2d_data_valid   (h2d_data_valid),
+    .h2d_data_ready   (h2d_data_ready),
+    .h2d_data_cqid    (h2d_data_cqid),
+    .h2d_data_goerr   (h2d_data_goerr),
+    .h2d_data_poison  (h2d_data_poison),
+    .h2d_data_payload (h2d_data_payload),
+    .birsp_valid      (birsp_valid),
+    .birsp_ready      (birsp_ready),
+    .birsp_opcode     (birsp_opcode),
+    .birsp_bitag      (birsp_bitag),
+    .mgmt_in_valid    (mgmt_in_valid),
+    .mgmt_in_ready    (mgmt_in_ready),
+    .mgmt_in_data     (mgmt_in_data),
+    .mgmt_in_last     (mgmt_in_last),
+    .mgmt_out_valid   (mgmt_out_valid),
+    .mgmt_out_ready   (mgmt_out_ready),
+    .mgmt_out_data    (mgmt_out_data),
+    .mgmt_out_last    (mgmt_out_last),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  hce_device_model #(
+    .ENTRIES (ENTRIES)
+  ) u_device (
+    .clk              (core_clk),
+    .d2h_req_valid    (d2h_req_valid),
+    .d2h_req_ready    (d2h_req_ready),
+    .d2h_req_opcode   (d2h_req_opcode),
+    .d2h_req_cqid     (d2h_req_cqid),
+    .d2h_req_nt       (d2h_req_nt),
+    .d2h_req_addr     (d2h_req_addr),
+    .d2h_rsp_valid    (d2h_rsp_valid),
+    .d2h_rsp_ready    (d2h_rsp_ready),
+    .d2h_rsp_opcode   (d2h_rsp_opcode),
+    .d2h_rsp_uqid     (d2h_rsp_uqid),
+    .d2h_data_valid   (d2h_data_valid),
+    .d2h_data_ready   (d2h_data_ready),
+    .d2h_data_uqid    (d2h_data_uqid),
+    .d2h_data_bogus   (d2h_data_bogus),
+    .d2h_data_poison  (d2h_data_poison),
+    .d2h_data_payload (d2h_data_payload),
+    .bisnp_valid      (bisnp_valid),
+    .bisnp_ready      (bisnp_ready),
+    .bisnp_opcode     (bisnp_opcode),
+    .bisnp_bitag      (bisnp_bitag),
+    .bisnp_addr       (bisnp_addr),
+    .h2d_req_valid    (h2d_req_valid),
+    .h2d_req_ready    (h2d_req_ready),
+    .h2d_req_opcode   (h2d_req_opcode),
+    .h2d_req_uqid     (h2d_req_uqid),
+    .h2d_req_addr     (h2d_req_addr),
+    .h2d_rsp_valid    (h2d_rsp_valid),
+    .h2d_rsp_ready    (h2d_rsp_ready),
+    .h2d_rsp_opcode   (h2d_rsp_opcode),
+    .h2d_rsp_rspdata  (h2d_rsp_rspdata),
+    .h2d_rsp_rsppre   (h2d_rsp_rsppre),
+    .h2d_rsp_cqid     (h2d_rsp_cqid),
+    .h2d_data_valid   (h2d_data_valid),
+    .h2d_data_ready   (h2d_data_ready),
+    .h2d_data_cqid    (h2d_data_cqid),
+    .h2d_data_goerr   (h2d_data_goerr),
+    .h2d_data_poison  (h2d_data_poison),
+    .h2d_data_payload (h2d_data_payload),
+    .birsp_valid      (birsp_valid),
+    .birsp_ready      (birsp_ready),
+    .birsp_opcode     (birsp_opcode),
+    .birsp_bitag      (birsp_bitag)
+  );
+
+  hce_mgmt_driver u_mgmt (
+    .clk       (mgmt_clk),
+    .in_valid  (mgmt_in_valid),
+    .in_ready  (mgmt_in_ready),
+    .in_data   (mgmt_in_data),
+    .in_last   (mgmt_in_last),
+    .out_valid (mgmt_out_valid),
+    .out_ready (mgmt_out_ready),
+    .out_data  (mgmt_out_data),
+    .out_last  (mgmt_out_last)
+  );
+
+  // run state
+  string  test_name;
+  int     seed_value;
+  int     failures;
+  int     expected_errors;
+  int     expected_soft;
+  longint release_edge;
+  longint count_origin;
+  longint core_low_edges;
+  longint mgmt_low_edges;
+  realtime core_fall_time;
+  bit     judge;
+  bit     core_released;
+  bit     mgmt_check_core;
+  bit     traffic_on;
+  int     traffic_running;
+  longint unsigned rng;
+
+  // address plan, in line addresses. Region 0 holds the exact pool
+  // (sets 0 to 127 of each bank, two tags) and the clean pool (sets 128 to
+  // 255, eight tags); regions 1 and 2 give the agents two more tags in sets
+  // 0 to 127, so no set ever needs a victim outside the clean pool.
+  localparam line_t DEVICE_BASE = 46'h0000_0001_0000;
+  localparam line_t AGENT1_BASE = 46'h0000_0003_0000;
+  localparam line_t AGENT2_BASE = 46'h0000_0003_0200;
+  localparam line_t STREAM_BASE = 46'h0000_0100_0000;
+  localparam line_t UNMAPPED = 46'h0000_0700_0000;
+
+  function automatic int unsigned random32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL at %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic line_t mask_of(int size_log2);
+    return ~line_t'((64'd1 << size_log2) - 1);
+  endfunction
+
+  // clocks: mgmt_clk starts at an odd offset so that the two never align
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
+    core_clk = 0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    mgmt_clk = 0;
+    #1.37;
+    forever begin
+      mgmt_clk = 1;
+      #2.0;
+      mgmt_clk = 0;
+      #2.0;
+    end
+  end
+
+  // reset bookkeeping
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_low_edges <= core_low_edges + 1;
+    else core_low_edges <= 0;
+  end
+
+  always @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) mgmt_low_edges <= mgmt_low_edges + 1;
+    else mgmt_low_edges <= 0;
+  end
+
+  // No link port may take a beat, and nothing may be sent, from the time
+  // the core reset has acted until the sweep is done.
+  always @(negedge core_clk) begin
+    longint upcoming;
+    upcoming = u_device.edge_count + 1;
+    if (judge && ((!core_rst_n && core_low_edges >= 4) ||
+                  (core_rst_n && core_released && upcoming <= release_edge + SWEEP_CYCLES))) begin
+      if (d2h_req_ready !== 1'b0 || d2h_rsp_ready !== 1'b0 || d2h_data_ready !== 1'b0 || bisnp_ready !== 1'b0) begin
+        fail($sformatf("link ready %b%b%b%b during core reset or sweep (edge %0d, release edge %0d)", d2h_req_ready,
+                       d2h_rsp_ready, d2h_data_ready, bisnp_ready, upcoming, release_edge));
+      end
+      if ((core_rst_n || core_low_edges >= 5) &&
+          (h2d_req_valid !== 1'b0 || h2d_rsp_valid !== 1'b0 || h2d_data_valid !== 1'b0 || birsp_valid !== 1'b0)) begin
+        fail($sformatf("link valid %b%b%b%b during core reset or sweep (edge %0d)", h2d_req_valid, h2d_rsp_valid,
+                       h2d_data_valid, birsp_valid, upcoming));
+      end
+    end
+  end
+
+  // management port while either domain is in reset
+  always @(negedge mgmt_clk) begin
+    if (judge && !mgmt_rst_n && mgmt_low_edges >= 4) begin
+      if (mgmt_in_ready !== 1'b0) fail("mgmt_in_ready high during management reset");
+      if (mgmt_out_valid !== 1'b0) fail("mgmt_out_valid high during management reset");
+    end
+    if (judge && mgmt_check_core && !core_rst_n && $realtime - core_fall_time > 24.0) begin
+      if (mgmt_in_ready !== 1'b0) fail("mgmt_in_ready high during core reset");
+    end
+  end
+
+  // resets
+  task automatic core_reset_begin();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    core_released = 0;
+    traffic_on = 0;
+    u_device.active = 0;
+    u_device.core_reset();
+    expected_errors = 0;
+    expected_soft = 0;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge core_clk);
+    core_rst_n = 1;
+    release_edge = u_device.edge_count + 1;
+    core_released = 1;
+    count_origin = release_edge;
+  endtask
+
+  // A core reset of cycles edges; the device is reset with the core. The
+  // device's checks resume once the reset has reached every register.
+  task automatic core_reset(int cycles);
+    core_reset_begin();
+    repeat (6) @(negedge core_clk);
+    u_device.active = 1;
+    repeat (cycles > 6 ? cycles - 6 : 0) @(negedge core_clk);
+    core_reset_end();
+  endtask
+
+  task automatic wait_request_taken(longint taken_before);
+    while (u_mgmt.words_taken == taken_before || u_mgmt.sending || u_mgmt.send_q.size() != 0) @(negedge mgmt_clk);
+  endtask
+
+  task automatic wait_sweep();
+    while (u_device.edge_count + 1 <= release_edge + SWEEP_CYCLES) @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  task automatic mgmt_reset(int cycles);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 0;
+    u_mgmt.abort = 1;
+    u_mgmt.flush();
+    repeat (cycles) @(negedge mgmt_clk);
+    u_mgmt.flush();
+    u_mgmt.abort = 0;
+    mgmt_rst_n = 1;
+  endtask
+
+  // management accesses
+  task automatic mgmt_sync();
+    while (!u_mgmt.idle()) @(negedge mgmt_clk);
+  endtask
+
+  task automatic mgmt_read(logic [11:0] addr, output logic [31:0] data);
+    u_mgmt.post(4'h2, addr, '0, 0);
+    mgmt_sync();
+    data = u_mgmt.last_rdata;
+  endtask
+
+  task automatic mgmt_access(logic [3:0] operation, logic [11:0] addr, logic [31:0] wdata, output logic [3:0] status,
+                             output logic [31:0] data);
+    u_mgmt.post(operation, addr, wdata, -1);
+    mgmt_sync();
+    status = u_mgmt.last_status;
+    data = u_mgmt.last_rdata;
+  endtask
+
+  // configuration
+  function automatic void set_region(int region, line_t base, int size_log2, bit enable);
+    line_t mask;
+    mask = mask_of(size_log2);
+    u_mgmt.write(12'h040 + 12'(region * 32), base[31:0]);
+    u_mgmt.write(12'h044 + 12'(region * 32), {18'b0, base[45:32]});
+    u_mgmt.write(12'h048 + 12'(region * 32), mask[31:0]);
+    u_mgmt.write(12'h04C + 12'(region * 32), {18'b0, mask[45:32]});
+    u_mgmt.write(12'h050 + 12'(region * 32), {31'b0, enable});
+    u_device.region_base[region] = base;
+    u_device.region_mask[region] = mask;
+    u_device.region_on[region] = enable;
+  endfunction
+
+  function automatic void set_agent(int agent, int region, line_t offset, int stride, int count, int read_weight,
+                                   int own_weight, int evict_weight, int lfsr_seed);
+    logic [11:0] base;
+    base = 12'h200 + 12'(agent * 64);
+    u_mgmt.write(base, offset[31:0]);
+    u_mgmt.write(base + 4, {18'b0, offset[45:32]});
+    u_mgmt.write(base + 8, 32'(stride & 16'hFFFF));
+    u_mgmt.write(base + 12, 32'(count & 16'hFFFF));
+    u_mgmt.write(base + 16, {20'b0, 4'(evict_weight), 4'(own_weight), 4'(read_weight)});
+    u_mgmt.write(base + 20, {13'b0, 3'(region), 16'(lfsr_seed)});
+  endfunction
+
+  task automatic enable_agents(logic [3:0] agents);
+    u_mgmt.write(REG_CONTROL, {20'b0, agents, 8'b0});
+    mgmt_sync();
+  endtask
+
+  task automatic wait_agents_done(logic [3:0] agents, int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      mgmt_read(REG_STATUS, status);
+      if ((status[7:4] & agents) == agents) break;
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("agents %b not done (STATUS %08h)", agents, status));
+        break;
+      end
+      repeat (20) @(negedge core_clk);
+    end
+  endtask
+
+  // CONTROL bit 0; this also stops the agents
+  task automatic clear_counters();
+    u_mgmt.write(REG_CONTROL, 32'h1);
+    mgmt_sync();
+    for (int c = 0; c < 8; c++) u_device.xfers[c] = 0;
+    count_origin = u_device.edge_count;
+  endtask
+
+  task automatic read_counter(int index, output logic [31:0] value);
+    mgmt_read(REG_COUNTER + 12'(index * 4), value);
+  endtask
+
+  // the device region with its exact and clean pools, and the agents' regions
+  task automatic configure_standard(bit with_clean, bit with_agents);
+    configure_regions(with_clean, with_agents);
+    mgmt_sync();
+  endtask
+
+  function automatic void configure_regions(bit with_clean, bit with_agents);
+    set_region(0, DEVICE_BASE, 12, 1);
+    u_device.clean_on[0] = with_clean;
+    u_device.clean_base[0] = DEVICE_BASE | 46'h100;
+    u_device.clean_mask[0] = mask_of(12) | 46'h100;
+    u_device.clean_on[1] = 1;
+    u_device.clean_base[1] = STREAM_BASE;
+    u_device.clean_mask[1] = mask_of(24);
+    set_region(1, AGENT1_BASE, 8, 1);
+    set_region(2, AGENT2_BASE, 8, 1);
+    set_region(3, STREAM_BASE, 24, 1);
+    u_device.agent_on[0] = with_agents;
+    u_device.agent_base[0] = AGENT1_BASE;
+    u_device.agent_mask[0] = mask_of(8);
+    u_device.agent_on[1] = with_agents;
+    u_device.agent_base[1] = AGENT2_BASE;
+    u_device.agent_mask[1] = mask_of(8);
+  endfunction
+
+  // exact pool: two tags in sets 0 to 127; clean pool: eight tags in sets 128 to 255
+  function automatic line_t exact_line(int index);
+    int slot;
+    int tag;
+    slot = index % 256;
+    tag = (index / 256) % 2;
+    return DEVICE_BASE | line_t'(slot) | (line_t'(tag) << 9);
+  endfunction
+
+  function automatic line_t clean_line(int index);
+    int slot;
+    int tag;
+    slot = index % 256;
+    tag = (index / 256) % 8;
+    return DEVICE_BASE | 46'h100 | line_t'(slot) | (line_t'(tag) << 9);
+  endfunction
+
+  // one request, waited for
+  task automatic device_op(logic [4:0] opcode, line_t addr);
+    void'(u_device.issue(opcode, addr));
+    u_device.wait_idle(4000, $sformatf("%s %012h", req_name(opcode), addr));
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  task automatic bisnp_op(logic [3:0] opcode, line_t addr, int wanted = -2);
+    u_device.issue_bisnp(opcode, addr, wanted);
+    u_device.wait_idle(4000, $sformatf("BISnp %0h %012h", opcode, addr));
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  // random device traffic on the exact and clean pools
+  task automatic random_device_op(int clean_pct);
+    int pick;
+    line_t addr;
+    logic [4:0] opcode;
+    if (random_below(100) < clean_pct) begin
+      addr = clean_line(random_below(2048));
+      pick = random_below(100);
+      if (pick < 35) opcode = D2H_RDSHARED;
+      else if (pick < 50) opcode = D2H_RDANY;
+      else if (pick < 60) opcode = D2H_RDOWN;
+      else if (pick < 75) opcode = D2H_RDCURR;
+      else if (pick < 90) opcode = D2H_CLEANEVICT;
+      else opcode = D2H_CLEANEVICTNODATA;
+      void'(u_device.issue(opcode, addr, 1));
+      return;
+    end
+
+    // exact pool: one exchange a line, chosen by what the device holds
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      addr = exact_line(random_below(512));
+      if (u_device.line_outstanding(addr) == 0) break;
+    end
+    pick = random_below(100);
+    case (u_device.line_state(addr))
+      MESI_I: begin
+        if (pick < 25) opcode = D2H_RDSHARED;
+        else if (pick < 40) opcode = D2H_RDANY;
+        else if (pick < 60) opcode = D2H_RDOWN;
+        else if (pick < 66) opcode = D2H_RDOWNNODATA;
+        else if (pick < 80) opcode = D2H_RDCURR;
+        else if (pick < 88) opcode = D2H_CLEANEVICT;
+        else if (pick < 94) opcode = D2H_CLEANEVICTNODATA;
+        else opcode = D2H_DIRTYEVICT;
+      end
+      MESI_S: begin
+        if (pick < 25) opcode = D2H_RDOWN;
+        else if (pick < 35) opcode = D2H_RDOWNNODATA;
+        else if (pick < 55) opcode = D2H_RDCURR;
+        else if (pick < 75) opcode = D2H_CLEANEVICT;
+        else if (pick < 90) opcode = D2H_CLEANEVICTNODATA;
+        else opcode = D2H_RDSHARED;
+      end
+      default: begin
+        if (pick < 20 && u_device.dlines.exists(addr)) u_device.dlines[addr].dirty = 1;
+        pick = random_below(100);
+        if (u_device.line_dirty(addr) || pick < 45) opcode = D2H_DIRTYEVICT;
+        else if (pick < 65) opcode = D2H_CLEANEVICT;
+        else if (pick < 80) opcode = D2H_CLEANEVICTNODATA;
+        else opcode = D2H_RDCURR;
+      end
+    endcase
+    void'(u_device.issue(opcode, addr));
+  endtask
+
+  task automatic random_bisnp();
+    line_t addr;
+    logic [3:0] opcode;
+    int pick;
+    pick = random_below(4);
+    case (pick)
+      0: addr = exact_line(random_below(512));
+      1: addr = clean_line(random_below(2048));
+      2: addr = AGENT1_BASE | line_t'(random_below(256));
+      default: addr = AGENT2_BASE | line_t'(random_below(256));
+    endcase
+    opcode = 4'(random_below(3));
+    u_device.issue_bisnp(opcode, addr);
+  endtask
+
+  // background traffic until traffic_on drops
+  task automatic traffic(int clean_pct, int bisnp_pct, int max_outstanding);
+    traffic_running++;
+    while (traffic_on) begin
+      if (u_device.req_outstanding < max_outstanding) begin
+        if (random_below(100) < bisnp_pct && u_device.bisnp_outstanding < 16) random_bisnp();
+        else random_device_op(clean_pct);
+      end
+      @(negedge core_clk);
+    end
+    traffic_running--;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    while (traffic_running != 0) @(negedge core_clk);
+  endtask
+
+  // event log
+  task automatic read_log(output logic [63:0] records [$]);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    records.delete();
+    for (int i = 0; i < 200; i++) begin
+      mgmt_read(REG_LOG_STATUS, status);
+      if (status[31]) begin
+        if (status[15:0] != 0) fail($sformatf("LOG_STATUS %08h: empty with records held", status));
+        break;
+      end
+      mgmt_read(REG_LOG_LO, low);
+      mgmt_read(REG_LOG_HI, high);
+      records.push_back({high, low});
+    end
+  endtask
+
+  function automatic string record_text(logic [63:0] record);
+    return $sformatf("code %02h id %03h line %012h", record[63:58], record[57:46], record[45:0]);
+  endfunction
+
+  // counters against the bench's own counts, the error count and the log
+  task automatic final_checks(bit log_must_be_empty);
+    logic [31:0] value;
+    logic [63:0] records [$];
+    $display("messages: d2h_req %0d, d2h_rsp %0d, d2h_data %0d, bisnp %0d, h2d_req %0d, h2d_rsp %0d, h2d_data %0d, birsp %0d",
+             u_device.xfers[0], u_device.xfers[1], u_device.xfers[2], u_device.xfers[3], u_device.xfers[4],
+             u_device.xfers[5], u_device.xfers[6], u_device.xfers[7]);
+    for (int c = 0; c < 8; c++) begin
+      read_counter(c, value);
+      if (value != 32'(u_device.xfers[c])) begin
+        fail($sformatf("COUNTER %0d (%s) = %0d, the bench counted %0d", c, u_device.channel_name(c), value,
+                       u_device.xfers[c]));
+      end
+    end
+    // No-match, opcode and timeout events may count as errors or not; the
+    // specification lists only the data and response faults.
+    read_counter(COUNT_ERRORS, value);
+    if (value != 32'(expected_errors) && value != 32'(expected_errors + expected_soft)) begin
+      fail($sformatf("COUNTER 8 (errors) = %0d, expected %0d, or %0d with the no-match, opcode and timeout events",
+                     value, expected_errors, expected_errors + expected_soft));
+    end
+    // the cycle count is read through the crossing, so it may lag a little
+    read_counter(COUNT_CYCLES, value);
+    if (longint'(value) > u_device.edge_count - count_origin + 8 || longint'(value) + 600 < u_device.edge_count - count_origin) begin
+      fail($sformatf("COUNTER 9 (cycles) = %0d, but %0d cycles have passed since the counters were cleared", value,
+                     u_device.edge_count - count_origin));
+    end
+    read_counter(10, value);
+    $display("COUNTER 10 (transactions) = %0d", value);
+    if (log_must_be_empty) begin
+      read_log(records);
+      if (records.size() != 0) begin
+        fail($sformatf("the event log holds %0d records, expected none", records.size()));
+        for (int i = 0; i < records.size() && i < 8; i++) $display("  record %0d: %s", i, record_text(records[i]));
+      end
+    end
+  endtask
+
+  // Lookup latency: an uncontended device read taken at edge k has its GO
+  // at k + 9 + w, where w is the bank-phase wait (interface, fixed stage
+  // counts); the lookup is the span less 5 and less w.
+  task automatic measure_lookup(output int worst);
+    int seq;
+    longint taken;
+    longint go;
+    int w;
+    int bank;
+    int lookup;
+    line_t addr;
+    worst = 0;
+    u_device.record_edges = 1;
+    for (int i = 0; i < 12; i++) begin
+      addr = STREAM_BASE | 46'h50_0000 | line_t'(i * 3);
+      repeat (3 + random_below(4) + (i % 2)) @(negedge core_clk);
+      seq = u_device.issue(D2H_RDSHARED, addr);
+      u_device.wait_idle(2000, "lookup read");
+      taken = u_device.taken_edge_of[seq];
+      go = u_device.go_edge_of[seq];
+      bank = int'(addr[0]);
+      w = (((taken + 1 - release_edge) % 2) == bank) ? 1 : 0;
+      lookup = int'(go - taken) - 5 - w;
+      $display("lookup: line %012h bank %0d taken %0d GO %0d w %0d lookup %0d", addr, bank, taken, go, w, lookup);
+      if (lookup > worst) worst = lookup;
+    end
+    u_device.record_edges = 0;
+  endtask
+
+  // Throughput of a stream of requests: steady state is the span between
+  // the 50th and the 1,050th completed request of a stream of 1,100.
+  task automatic measure_stream(string name, int kind, output int cycles);
+    longint done_edges [$];
+    int seq;
+    int first_seq;
+    line_t addr;
+    logic [4:0] opcode;
+    int pick;
+    u_device.done_log.delete();
+    u_device.record_done = 1;
+    first_seq = -1;
+    for (int i = 0; i < 1100; i++) begin
+      opcode = D2H_RDSHARED;
+      case (kind)
+        0: addr = STREAM_BASE | line_t'(i);
+        1: addr = STREAM_BASE | 46'h2_0000 | line_t'(2 * i);
+        2: addr = STREAM_BASE | (line_t'(i + 1024) << 9) | 46'h0A3;
+        3: addr = STREAM_BASE | 46'h30_0155;
+        default: begin
+          addr = STREAM_BASE | 46'h40_0000 | line_t'(random_below(4096));
+          pick = random_below(100);
+          if (pick < 45) opcode = D2H_RDSHARED;
+          else if (pick < 60) opcode = D2H_RDANY;
+          else if (pick < 70) opcode = D2H_RDOWN;
+          else if (pick < 85) opcode = D2H_RDCURR;
+          else if (pick < 95) opcode = D2H_CLEANEVICT;
+          else opcode = D2H_CLEANEVICTNODATA;
+        end
+      endcase
+      seq = u_device.issue(opcode, addr, 1);
+      if (first_seq < 0) first_seq = seq;
+    end
+    u_device.wait_idle(20000, name);
+    u_device.record_done = 0;
+    if (u_device.done_log.size() < 1100) begin
+      fail($sformatf("%s: only %0d of 1100 requests completed", name, u_device.done_log.size()));
+      cycles = 999999;
+      return;
+    end
+    cycles = int'(u_device.done_log[1050] - u_device.done_log[50]);
+    $display("stream %s: %0d cycles for 1000 requests in steady state", name, cycles);
+  endtask
+
+  // run selection
+  initial begin
+    int watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    rng = 64'hD1B54A32D192ED03 ^ (64'(seed_value) * 64'h9E3779B97F4A7C15);
+    failures = 0;
+    expected_errors = 0;
+    expected_soft = 0;
+    release_edge = 0;
+    count_origin = 0;
+    core_low_edges = 0;
+    mgmt_low_edges = 0;
+    core_fall_time = 0;
+    judge = 0;
+    core_released = 0;
+    mgmt_check_core = 1;
+    traffic_on = 0;
+    traffic_running = 0;
+    core_rst_n = 0;
+    mgmt_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    // watchdog
+    watchdog_ns = 400000;
+    fork
+      begin
+        #(watchdog_ns * 1.0ns);
+        $display("BENCH FAIL: watchdog at %0t in run %s", $realtime, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // both resets from time zero, held past eight cycles of each clock
+    repeat (8) @(negedge core_clk);
+    u_device.seed(seed_value * 7 + 3);
+    u_device.active = 1;
+    judge = 1;
+    repeat (32) @(negedge core_clk);
+    u_mgmt.active = 1;
+    mgmt_rst_n = 1;
+    core_reset_end();
+
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "first_beat": run_first_beat();
+      "regions": run_regions();
+      "errors": run_errors();
+      "agents": run_agents();
+      "victims": run_victims();
+      "replay": run_replay();
+      "races": run_races();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    failures += u_device.failures + u_mgmt.failures;
+    if (failures != 0) begin
+      $display("run %s: %0d failures", test_name, failures);
+      $display("BENCH FAIL");
+    end else begin
+      $display("run %s: done at %0t", test_name, $realtime);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // --------------------------------------------------------------------
+  // workload: the three figures, a DirtyEvict stream, and a sustained mix
+  // on every channel for the activity
+  task automatic run_workload();
+    int lookup;
+    int stream_cycles [5];
+    int worst;
+    line_t addr;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    measure_lookup(lookup);
+    $display("FIGURE lookup_cycles %0d", lookup);
+
+    measure_stream("alternating", 0, stream_cycles[0]);
+    $display("FIGURE alternating_cycles %0d", stream_cycles[0]);
+    measure_stream("same-bank", 1, stream_cycles[1]);
+    measure_stream("same-set", 2, stream_cycles[2]);
+    measure_stream("same-line", 3, stream_cycles[3]);
+    measure_stream("random", 4, stream_cycles[4]);
+    worst = 0;
+    for (int i = 1; i < 5; i++) if (stream_cycles[i] > worst) worst = stream_cycles[i];
+    $display("FIGURE worst_stream_cycles %0d", worst);
+    final_checks(1);
+
+    // 1,000 DirtyEvicts of device-held lines in bank 0
+    core_reset(12);
+    wait_sweep();
+    configure_standard(0, 0);
+    for (int i = 0; i < 1000; i++) begin
+      addr = DEVICE_BASE | line_t'(2 * i);
+      void'(u_device.issue(D2H_RDOWN, addr));
+    end
+    u_device.wait_idle(20000, "RdOwn fill");
+    u_device.last_data_edge = 0;
+    for (int i = 0; i < 1000; i++) begin
+      addr = DEVICE_BASE | line_t'(2 * i);
+      void'(u_device.issue(D2H_DIRTYEVICT, addr));
+    end
+    u_device.record_edges = 1;
+    u_device.wait_idle(20000, "DirtyEvict stream");
+    u_device.record_edges = 0;
+    begin
+      longint first_taken;
+      first_taken = 64'h7FFF_FFFF_FFFF;
+      foreach (u_device.taken_edge_of[s]) if (u_device.taken_edge_of[s] < first_taken) first_taken = u_device.taken_edge_of[s];
+      $display("dirty_evict_cycles %0d (1000 DirtyEvicts of device-held lines in bank 0, first request taken to last data taken)",
+               u_device.last_data_edge - first_taken);
+    end
+    for (int i = 0; i < 1000; i += 37) device_op(D2H_RDSHARED, DEVICE_BASE | line_t'(2 * i));
+    final_checks(1);
+
+    // sustained mix with agents, BISnp and back-pressure
+    core_reset(12);
+    wait_sweep();
+    configure_standard(1, 1);
+    set_agent(0, 1, '0, 1, 0, 6, 3, 2, 16'h1234);
+    set_agent(1, 1, 46'h40, 3, 0, 4, 4, 4, 16'h0BAD);
+    set_agent(2, 2, '0, 5, 0, 8, 2, 3, 16'h7001);
+    set_agent(3, 2, 46'h11, 1, 0, 2, 6, 4, 16'hCAFE);
+    for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 85;
+    u_device.snoop_delay_min = 2;
+    u_device.snoop_delay_max = 24;
+    u_device.pull_delay = 3;
+    enable_agents(4'hF);
+    $display("FIGURE mix_start_ns %0d", longint'($realtime / 1.0ns));
+    traffic_on = 1;
+    fork
+      traffic(35, 12, 40);
+    join_none
+    repeat (16000) @(negedge core_clk);
+    enable_agents(4'h0);
+    stop_traffic();
+    $display("FIGURE mix_end_ns %0d", longint'($realtime / 1.0ns));
+    u_device.wait_idle(20000, "workload mix");
+    for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 100;
+
+    // idle with the configuration static, for the idle power
+    repeat (50) @(negedge core_clk);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime / 1.0ns));
+    repeat (2000) @(negedge core_clk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime / 1.0ns));
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // resets: each domain alone, mid-traffic and mid-access, and an access
+  // in the first cycle after each reset ends
+  task automatic run_resets();
+    logic [3:0] status;
+    logic [31:0] data;
+    logic [63:0] records [$];
+    int stale;
+    longint taken_before;
+
+    wait_sweep();
+    configure_standard(1, 0);
+    u_mgmt.write(REG_TIMEOUT, 32'h0000_0123);
+
+    // core reset in mid-traffic, with a management access cut by it
+    traffic_on = 1;
+    fork
+      traffic(30, 10, 24);
+    join_none
+    repeat (600) @(negedge core_clk);
+    taken_before = u_mgmt.words_taken;
+    fork
+      begin
+        mgmt_access(4'h2, REG_ID, '0, status, data);
+        if (status != 4'h3) fail($sformatf("access cut by a core reset answered status %0d, expected 3", status));
+      end
+      begin
+        wait_request_taken(taken_before);
+        stop_traffic();
+        core_reset_begin();
+      end
+    join
+    repeat (6) @(negedge core_clk);
+    u_device.active = 1;
+    repeat (34) @(negedge core_clk);
+
+    // first cycle after the release: a device read, a BISnp and a register read
+    core_reset_end();
+    void'(u_device.issue(D2H_RDSHARED, exact_line(5)));
+    u_device.issue_bisnp(BISNP_CUR, exact_line(6));
+    u_mgmt.read_expect(REG_ID, ID_VALUE);
+    u_device.wait_idle(3000, "first device read after core reset");
+    u_mgmt.read_expect(12'h050, 32'h0, 32'h1);
+    u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
+
+    // the device abandoned its exchanges: stale answers are logged
+    stale = 0;
+    u_device.send_response(RSP_IHITI, 12'd3);
+    u_device.send_data(12'd4, 0, 0, line_payload(exact_line(9), 8'd1));
+    u_device.wait_idle(200, "stale messages");
+    repeat (20) @(negedge core_clk);
+    read_log(records);
+    foreach (records[i]) begin
+      if (records[i][63:58] == EV_STALE_ID) stale++;
+      else if (records[i][63:58] != EV_NO_MATCH) fail($sformatf("unexpected record after core reset: %s", record_text(records[i])));
+    end
+    if (stale != 2) fail($sformatf("%0d stale-message records after core reset, expected 2", stale));
+    mgmt_read(REG_COUNTER + 4 * COUNT_ERRORS, data);
+    if (data < 1 || data > 4) fail($sformatf("COUNTER 8 = %0d after two stale messages and two no-match events", data));
+    clear_counters();
+    u_mgmt.read_expect(REG_COUNTER + 4 * COUNT_ERRORS, 32'h0);
+
+    // short core reset of 8 cycles during a management access
+    configure_standard(1, 0);
+    taken_before = u_mgmt.words_taken;
+    fork
+      begin
+        mgmt_access(4'h2, REG_STATUS, '0, status, data);
+        if (status != 4'h3) fail($sformatf("access during an 8-cycle core reset answered status %0d, expected 3", status));
+      end
+      begin
+        wait_request_taken(taken_before);
+        core_reset(8);
+      end
+    join
+    u_mgmt.read_expect(REG_ID, ID_VALUE);
+    wait_sweep();
+    u_mgmt.read_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // management reset alone, mid-access and mid-traffic
+    configure_standard(1, 0);
+    u_mgmt.write(REG_TIMEOUT, 32'h0000_0055);
+    traffic_on = 1;
+    fork
+      traffic(30, 10, 24);
+    join_none
+    repeat (300) @(negedge core_clk);
+    taken_before = u_mgmt.words_taken;
+    fork
+      begin
+        mgmt_access(4'h1, REG_TIMEOUT, 32'h0000_0777, status, data);
+      end
+      begin
+        wait_request_taken(taken_before);
+        mgmt_reset(10);
+      end
+    join
+    mgmt_read(REG_TIMEOUT, data);
+    if (data != 32'h55 && data != 32'h777) fail($sformatf("TIMEOUT = %08h after a management reset", data));
+    u_mgmt.read_expect(12'h040, DEVICE_BASE[31:0]);
+    u_mgmt.read_expect(12'h050, 32'h1, 32'h1);
+    mgmt_sync();
+    repeat (200) @(negedge core_clk);
+    if (!u_mgmt.quiet()) fail("an answer arrived that nobody asked for after the management reset");
+
+    // management reset while idle, and an access in its first cycle after
+    mgmt_reset(8);
+    u_mgmt.read_expect(REG_ID, ID_VALUE);
+    repeat (400) @(negedge core_clk);
+    stop_traffic();
+    u_device.wait_idle(8000, "traffic around the management reset");
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // first_beat: one beat after a long idle on every inbound channel, and
+  // back-pressure on every outbound channel
+  task automatic run_first_beat();
+    wait_sweep();
+    configure_standard(1, 0);
+
+    // request and BISnp after idle
+    repeat (300) @(negedge core_clk);
+    device_op(D2H_RDOWN, exact_line(1));
+    repeat (300) @(negedge core_clk);
+    bisnp_op(BISNP_CUR, exact_line(1));
+
+    // data after idle: the pull is answered 200 cycles late
+    u_device.pull_delay = 200;
+    device_op(D2H_DIRTYEVICT, exact_line(1));
+    u_device.pull_delay = 0;
+    device_op(D2H_RDSHARED, exact_line(1));
+
+    // response after idle: a victim snoop answered 200 cycles late
+    for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, DEVICE_BASE | 46'h10 | (line_t'(t) << 9));
+    u_device.snoop_delay_min = 200;
+    u_device.snoop_delay_max = 200;
+    device_op(D2H_RDSHARED, DEVICE_BASE | 46'h10 | (line_t'(4) << 9));
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 0;
+
+    final_checks(1);
+
+    // each outbound channel held off for 60 cycles under traffic
+    core_reset(12);
+    wait_sweep();
+    configure_standard(1, 0);
+    for (int c = 0; c < 4; c++) begin
+      u_device.ready_low[c] = 1;
+      traffic_on = 1;
+      fork
+        traffic(30, 20, 16);
+      join_none
+      repeat (60) @(negedge core_clk);
+      u_device.ready_low[c] = 0;
+      repeat (100) @(negedge core_clk);
+      stop_traffic();
+      u_device.wait_idle(4000, "back-pressure");
+    end
+
+    // random back-pressure on all four
+    for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 30;
+    traffic_on = 1;
+    fork
+      traffic(40, 15, 24);
+    join_none
+    repeat (3000) @(negedge core_clk);
+    stop_traffic();
+    u_device.wait_idle(8000, "random back-pressure");
+    for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 100;
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // regions: decode, no-match and its errors, register access errors
+  task automatic run_regions();
+    logic [63:0] records [$];
+    logic [3:0] status;
+    logic [31:0] data;
+    line_t bases [8];
+    int sizes [8];
+    bit enables [8];
+    logic [5:0] codes [$];
+    line_t addrs [$];
+    logic [4:0] opcodes [8];
+    line_t addr;
+
+    wait_sweep();
+    u_mgmt.read_expect(REG_ID, ID_VALUE);
+    u_mgmt.read_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // every region disabled after reset: everything is no-match
+    opcodes = '{D2H_RDCURR, D2H_RDOWN, D2H_RDSHARED, D2H_RDANY, D2H_RDOWNNODATA, D2H_CLEANEVICT, D2H_DIRTYEVICT,
+                D2H_CLEANEVICTNODATA};
+    for (int i = 0; i < 8; i++) begin
+      addr = DEVICE_BASE | line_t'(i);
+      device_op(opcodes[i], addr);
+      codes.push_back(EV_NO_MATCH);
+      addrs.push_back(addr);
+    end
+
+    // eight regions of different sizes, two of them disabled
+    for (int r = 0; r < 8; r++) begin
+      sizes[r] = 4 + 2 * r;
+      bases[r] = line_t'(r + 1) << 24;
+      enables[r] = (r != 2 && r != 5);
+      set_region(r, bases[r], sizes[r], enables[r]);
+    end
+    mgmt_sync();
+    for (int r = 0; r < 8; r++) begin
+      u_mgmt.read_expect(12'h040 + 12'(r * 32), bases[r][31:0]);
+      u_mgmt.read_expect(12'h044 + 12'(r * 32), {18'b0, bases[r][45:32]});
+      u_mgmt.read_expect(12'h048 + 12'(r * 32), mask_of(sizes[r]) & 32'hFFFF_FFFF);
+      u_mgmt.read_expect(12'h04C + 12'(r * 32), {18'b0, mask_of(sizes[r]) >> 32});
+      u_mgmt.read_expect(12'h050 + 12'(r * 32), {31'b0, enables[r]}, 32'h1);
+    end
+
+    for (int r = 0; r < 8; r++) begin
+      line_t last;
+      last = bases[r] | ~mask_of(sizes[r]);
+
+      // first and last line inside, and the lines either side
+      device_op(D2H_RDSHARED, bases[r]);
+      device_op(D2H_RDCURR, last);
+      if (!enables[r]) begin
+        codes.push_back(EV_NO_MATCH);
+        addrs.push_back(bases[r]);
+        codes.push_back(EV_NO_MATCH);
+        addrs.push_back(last);
+      end
+      device_op(D2H_RDOWN, bases[r] - 1);
+      codes.push_back(EV_NO_MATCH);
+      addrs.push_back(bases[r] - 1);
+      device_op(D2H_RDANY, last + 1);
+      codes.push_back(EV_NO_MATCH);
+      addrs.push_back(last + 1);
+      bisnp_op(BISNP_INV, bases[r] | 46'h3);
+      if (!enables[r]) begin
+        codes.push_back(EV_NO_MATCH);
+        addrs.push_back(bases[r] | 46'h3);
+      end
+      bisnp_op(BISNP_DATA, last + 1, int'(BIRSP_I));
+      codes.push_back(EV_NO_MATCH);
+      addrs.push_back(last + 1);
+    end
+
+    // unknown opcodes on a mapped line
+    device_op(5'h1F, bases[0] | 46'h5);
+    codes.push_back(EV_OPCODE);
+    addrs.push_back(bases[0] | 46'h5);
+    bisnp_op(4'h7, bases[0] | 46'h6, int'(BIRSP_I));
+    codes.push_back(EV_OPCODE);
+    addrs.push_back(bases[0] | 46'h6);
+
+    // event records, in order
+    repeat (20) @(negedge core_clk);
+    read_log(records);
+    if (records.size() != codes.size()) fail($sformatf("%0d log records, expected %0d", records.size(), codes.size()));
+    for (int i = 0; i < records.size() && i < codes.size(); i++) begin
+      if (records[i][63:58] != codes[i] || records[i][45:0] != addrs[i]) begin
+        fail($sformatf("log record %0d is %s, expected code %02h line %012h", i, record_text(records[i]), codes[i],
+                       addrs[i]));
+      end
+    end
+
+    // register access errors
+    mgmt_access(4'h2, 12'h3F0, '0, status, data);
+    if (status != 4'h2) fail($sformatf("read of an unknown register: status %0d, expected 2", status));
+    mgmt_access(4'h5, REG_ID, '0, status, data);
+    if (status != 4'h1) fail($sformatf("unknown operation: status %0d, expected 1", status));
+    // a write whose header carries last, and a read with a stray word
+    u_mgmt.post(4'h1, REG_TIMEOUT, 32'h1234, 1, '0, '0, 1);
+    u_mgmt.post(4'h2, REG_ID, 32'hDEAD_BEEF, 1, '0, '0, 2);
+    u_mgmt.read_expect(REG_ID, ID_VALUE);
+    u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
+    expected_soft = codes.size();
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // errors: every class of device error is counted and logged
+  task automatic run_errors();
+    logic [63:0] records [$];
+    logic [5:0] codes [$];
+    logic [31:0] data;
+    int stale_logged;
+    int other;
+    logic [31:0] dropped;
+
+    wait_sweep();
+    configure_standard(0, 0);
+
+    // bad response to a victim snoop
+    for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, DEVICE_BASE | 46'h22 | (line_t'(t) << 9));
+    u_device.answer_override = RSP_VHITV;
+    u_device.answer_override_valid = 1;
+    device_op(D2H_RDSHARED, DEVICE_BASE | 46'h22 | (line_t'(4) << 9));
+    codes.push_back(EV_RSP_UNEXPECTED);
+
+    // unexpected bogus, missing bogus, poison
+    device_op(D2H_RDOWN, exact_line(40));
+    void'(u_device.issue(D2H_DIRTYEVICT, exact_line(40), 0, INJECT_BOGUS));
+    u_device.wait_idle(2000, "unexpected bogus");
+    codes.push_back(EV_BOGUS_UNEXPECTED);
+    void'(u_device.issue(D2H_DIRTYEVICT, exact_line(41), 0, INJECT_CLEAN));
+    u_device.wait_idle(2000, "missing bogus");
+    codes.push_back(EV_BOGUS_MISSING);
+    device_op(D2H_RDOWN, exact_line(42));
+    void'(u_device.issue(D2H_DIRTYEVICT, exact_line(42), 0, INJECT_POISON));
+    u_device.wait_idle(2000, "poison");
+    codes.push_back(EV_POISON);
+
+    // stale UQIDs: nothing is open
+    repeat (20) @(negedge core_clk);
+    u_device.send_data(12'd20, 0, 0, line_payload(exact_line(43), 8'd0));
+    u_device.wait_idle(200, "stale data");
+    repeat (20) @(negedge core_clk);
+    codes.push_back(EV_STALE_ID);
+    u_device.send_response(RSP_IHITSE, 12'd21);
+    u_device.wait_idle(200, "stale response");
+    codes.push_back(EV_STALE_ID);
+
+    // payload mismatch
+    device_op(D2H_RDOWN, exact_line(44));
+    void'(u_device.issue(D2H_DIRTYEVICT, exact_line(44), 0, INJECT_PAYLOAD));
+    u_device.wait_idle(2000, "payload mismatch");
+    codes.push_back(EV_PAYLOAD_MISMATCH);
+
+    expected_errors = codes.size();
+    repeat (20) @(negedge core_clk);
+    read_counter(COUNT_ERRORS, data);
+    if (data != 32'(expected_errors)) fail($sformatf("COUNTER 8 = %0d after %0d injected errors", data, expected_errors));
+    read_log(records);
+    if (records.size() != codes.size()) fail($sformatf("%0d log records, expected %0d", records.size(), codes.size()));
+    for (int i = 0; i < records.size() && i < codes.size(); i++) begin
+      $display("error record %0d: %s", i, record_text(records[i]));
+      if (records[i][63:58] != codes[i]) fail($sformatf("log record %0d has code %02h, expected %02h", i,
+                                                         records[i][63:58], codes[i]));
+    end
+    if (records.size() == codes.size()) begin
+      if (records[4][57:46] + records[5][57:46] != 12'd41 || (records[4][57:46] != 12'd20 && records[4][57:46] != 12'd21)) begin
+        fail("stale records do not carry the UQIDs 20 and 21");
+      end
+    end
+
+    // A burst of stale data beats and no-match requests makes events collide
+    // in the FIFO, so some are dropped; logged plus dropped must add up.
+    clear_counters();
+    expected_errors = 0;
+    for (int i = 0; i < 40; i++) begin
+      u_device.send_data(12'(24 + (i % 8)), 0, 0, '0);
+      void'(u_device.issue(D2H_RDCURR, UNMAPPED | line_t'(i), 1));
+    end
+    expected_errors = 40;
+    expected_soft = 40;
+    u_device.wait_idle(2000, "event burst");
+    repeat (20) @(negedge core_clk);
+    read_counter(COUNT_DROPPED, dropped);
+    read_log(records);
+    stale_logged = 0;
+    other = 0;
+    foreach (records[i]) begin
+      if (records[i][63:58] == EV_STALE_ID || records[i][63:58] == EV_NO_MATCH) stale_logged++;
+      else other++;
+    end
+    $display("event burst: %0d logged, %0d dropped", stale_logged, dropped);
+    if (other != 0) fail($sformatf("%0d unexpected records in the event burst", other));
+    if (stale_logged + int'(dropped) != 80) fail($sformatf("%0d logged + %0d dropped events, expected 80", stale_logged, dropped));
+    if (dropped == 0) fail("the event burst dropped nothing, so the overflow count is untested");
+    u_mgmt.read_expect(REG_LOG_STATUS, 32'h8000_0000);
+    u_mgmt.read_expect(REG_LOG_LO, 32'h0);
+    final_checks(1);
+
+    // clear
+    clear_counters();
+    expected_errors = 0;
+    expected_soft = 0;
+    u_mgmt.read_expect(REG_COUNTER + 4 * COUNT_DROPPED, 32'h0);
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // agents: device reads then an agent RdOwn to each line, and a snoop
+  // queued behind a GO while h2d_rsp ready is held low
+  task automatic run_agents();
+    agent_outcome_t outcome;
+    line_t late;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    for (int i = 0; i < 100; i++) begin
+      void'(u_device.issue(D2H_RDSHARED, exact_line(i)));
+    end
+    u_device.wait_idle(4000, "100 device reads");
+
+    // agent 0 takes every line: one SnpInv each
+    set_agent(0, 0, line_t'(0), 1, 100, 0, 1, 0, 16'h0001);
+    for (int i = 0; i < 100; i++) begin
+      outcome = u_device.model.agent_request(0, AGENT_RDOWN, exact_line(i), 0);
+      if (!outcome.snoop) fail("bench: agent RdOwn over a device S line predicts no snoop");
+      u_device.expected_snoops.push_back(exact_line(i));
+      u_device.expected_snoop_ops.push_back(SNP_INV);
+    end
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 30;
+    enable_agents(4'h1);
+    wait_agents_done(4'h1, 200);
+    u_device.wait_idle(4000, "agent RdOwn snoops");
+    repeat (50) @(negedge core_clk);
+    if (u_device.snoops_seen != 100) fail($sformatf("%0d snoops for 100 agent RdOwn, expected 100", u_device.snoops_seen));
+
+    // the device reads them back at version 1, and agent 0 is shared
+    for (int i = 0; i < 100; i += 9) begin
+      device_op(D2H_RDSHARED, exact_line(i));
+      bisnp_op(BISNP_CUR, exact_line(i));
+    end
+    enable_agents(4'h0);
+
+    // a snoop behind a GO that waits for h2d_rsp ready
+    late = exact_line(200);
+    u_device.ready_low[1] = 1;
+    void'(u_device.issue(D2H_RDSHARED, late));
+    repeat (40) @(negedge core_clk);
+    set_agent(1, 0, line_t'(200), 1, 1, 0, 1, 0, 16'h0002);
+    outcome = u_device.model.agent_request(1, AGENT_RDOWN, late, 0);
+    u_device.expected_snoops.push_back(late);
+    u_device.expected_snoop_ops.push_back(SNP_INV);
+    u_device.log_snoops = 1;
+    enable_agents(4'h2);
+    repeat (300) @(negedge core_clk);
+    if (u_device.snoop_edge.size() != 0) fail("the snoop left while the GO before it was held by h2d_rsp ready");
+    u_device.ready_low[1] = 0;
+    u_device.wait_idle(4000, "snoop behind a GO");
+    u_device.log_snoops = 0;
+    if (u_device.snoop_edge.size() != 1 || u_device.go_edge_log.size() < 1) begin
+      fail($sformatf("%0d snoops and %0d GOs around the held GO", u_device.snoop_edge.size(), u_device.go_edge_log.size()));
+    end else if (u_device.snoop_edge[0] < u_device.go_edge_log[0]) begin
+      fail($sformatf("snoop at edge %0d left before the GO at edge %0d", u_device.snoop_edge[0], u_device.go_edge_log[0]));
+    end
+    wait_agents_done(4'h2, 100);
+    enable_agents(4'h0);
+    repeat (30) @(negedge core_clk);
+    device_op(D2H_RDSHARED, late);
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // victims: a full set with one way snooped and a miss into it; all ways
+  // busy; an unheld way taken first, and a reallocated line at version 0
+  task automatic run_victims();
+    agent_outcome_t outcome;
+    line_t set_a [6];
+    line_t set_b [5];
+    int seq;
+    int evicted;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    for (int t = 0; t < 6; t++) set_a[t] = DEVICE_BASE | 46'h14 | (line_t'(t) << 9);
+    for (int t = 0; t < 5; t++) set_b[t] = DEVICE_BASE | 46'h33 | (line_t'(t) << 9);
+
+    // four device-held ways, then way 1 snooped for agent 0 and held
+    for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, set_a[t]);
+    set_agent(0, 0, set_a[1] & ~mask_of(12), 1, 1, 0, 1, 0, 16'h0003);
+    outcome = u_device.model.agent_request(0, AGENT_RDOWN, set_a[1], 0);
+    u_device.model.set_busy(set_a[1], 1);
+    u_device.expected_snoops.push_back(set_a[1]);
+    u_device.expected_snoop_ops.push_back(SNP_INV);
+    u_device.hold_snoops = 1;
+    enable_agents(4'h1);
+    while (u_device.snoops_seen < 1) @(negedge core_clk);
+    u_device.hold_snoops = 0;
+
+    // a miss must take a way other than the busy one
+    seq = u_device.issue(D2H_RDSHARED, set_a[4]);
+    u_device.wait_requests(2000, "miss into a set with one busy way");
+    repeat (20) @(negedge core_clk);
+    $display("victims: miss into the full set took a way, %0d victim snoops so far", u_device.snoops_seen - 1);
+
+    // all four busy: agents 1 to 3 take the other lines, answers held
+    u_device.hold_snoops = 1;
+    for (int a = 1; a < 4; a++) begin
+      line_t target;
+      target = (a == 1) ? set_a[4] : set_a[a];
+      set_agent(a, 0, target & ~mask_of(12), 1, 1, 0, 1, 0, 16'h0010 + a);
+      outcome = u_device.model.agent_request(a, AGENT_RDOWN, target, 0);
+      u_device.model.set_busy(target, 1);
+      if (outcome.snoop) begin
+        u_device.expected_snoops.push_back(target);
+        u_device.expected_snoop_ops.push_back(SNP_INV);
+      end
+    end
+    enable_agents(4'hF);
+    wait_agents_done(4'hE, 200);
+    repeat (60) @(negedge core_clk);
+
+    // the next miss into the set is held until an entry retires
+    u_device.record_edges = 1;
+    u_device.force_clean = 1;
+    seq = u_device.issue(D2H_RDSHARED, set_a[5]);
+    @(negedge core_clk);
+    u_device.force_clean = 0;
+    repeat (150) @(negedge core_clk);
+    if (u_device.go_edge_of.exists(seq)) fail("a miss into a set with four busy ways was not held");
+    u_device.release_snoops(5);
+    u_device.wait_idle(4000, "held miss");
+    repeat (40) @(negedge core_clk);
+
+    // exactly one of the agents' lines left the directory for it
+    evicted = 0;
+    for (int t = 1; t < 5; t++) begin
+      u_device.issue_bisnp(BISNP_CUR, set_a[t], -1);
+      u_device.wait_idle(2000, "BISnpCur on the set");
+      if (u_device.last_birsp == BIRSP_I) evicted++;
+      else if (u_device.last_birsp != BIRSP_E) fail($sformatf("BISnpCur on an agent's M line answered %0h", u_device.last_birsp));
+    end
+    if (evicted != 1) fail($sformatf("%0d of the four agent lines left the directory for one miss, expected 1", evicted));
+    enable_agents(4'h0);
+
+    // An unheld way goes first, silently, and its line comes back at
+    // version 0; the next miss then snoops the round-robin way.
+    for (int t = 0; t < 4; t++) begin
+      if (t == 2) begin
+        device_op(D2H_RDOWN, set_b[t]);
+        device_op(D2H_DIRTYEVICT, set_b[t]);
+      end else begin
+        device_op(D2H_RDSHARED, set_b[t]);
+      end
+    end
+    device_op(D2H_RDSHARED, set_b[4]);
+    if (u_device.model.tracked(set_b[2])) fail("bench: model kept the unheld line");
+    device_op(D2H_RDSHARED, set_b[2]);
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // replay: a same-line stream behind a snoop that the device answers
+  // 200 ns late; the timeout logs one event
+  task automatic run_replay();
+    agent_outcome_t outcome;
+    logic [63:0] records [$];
+    logic [31:0] data;
+    line_t line;
+    int delay;
+    int timeouts;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    line = exact_line(77);
+    device_op(D2H_RDOWN, line);
+    u_mgmt.write(REG_TIMEOUT, 32'd100);
+
+    delay = int'(200.0 / core_period + 0.999);
+    u_device.snoop_delay_min = delay;
+    u_device.snoop_delay_max = delay;
+    set_agent(0, 0, line & ~mask_of(12), 1, 1, 1, 0, 0, 16'h0005);
+    outcome = u_device.model.agent_request(0, AGENT_READ, line, 0);
+    if (!outcome.snoop) fail("bench: the model predicts no snoop for the agent");
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(SNP_DATA);
+    for (int a = 1; a < 4; a++) begin
+      set_agent(a, 0, line & ~mask_of(12), 0, 8, 1, 0, 0, 16'h0020 + a);
+      outcome = u_device.model.agent_request(a, AGENT_READ, line, 0);
+      if (outcome.snoop) fail("bench: the model predicts a second snoop on a shared line");
+    end
+    enable_agents(4'h1);
+    while (u_device.snoops_seen < 1) @(negedge core_clk);
+
+    // the stream: agents 1 to 3 and sixteen BISnpCur on the line, with
+    // unrelated device reads beside them
+    enable_agents(4'hF);
+    for (int i = 0; i < 16; i++) u_device.issue_bisnp(BISNP_CUR, line, int'(BIRSP_S));
+    for (int i = 0; i < 20; i++) void'(u_device.issue(D2H_RDSHARED, exact_line(300 + i)));
+    wait_agents_done(4'hF, 400);
+    u_device.wait_idle(4000, "same-line stream");
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 0;
+    repeat (40) @(negedge core_clk);
+    device_op(D2H_RDSHARED, line);
+    bisnp_op(BISNP_CUR, line);
+
+    // one timeout event, and the round trip is counted
+    read_counter(COUNT_LATENCY, data);
+    if (data < 32'(delay)) fail($sformatf("COUNTER 11 (longest round trip) = %0d, below the %0d-cycle answer", data, delay));
+    read_log(records);
+    timeouts = 0;
+    foreach (records[i]) begin
+      if (records[i][63:58] == EV_TIMEOUT && records[i][45:0] == line) timeouts++;
+      else fail($sformatf("unexpected record: %s", record_text(records[i])));
+    end
+    if (timeouts != 1) fail($sformatf("%0d timeout records for one late snoop answer, expected 1", timeouts));
+    expected_soft = 1;
+    enable_agents(4'h0);
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // races: the message-model counterexamples, and agents enabled with a
+  // device request in the first cycle after a core reset
+  task automatic run_races();
+    agent_outcome_t outcome;
+    line_t line;
+    int snoops;
+
+    wait_sweep();
+    configure_standard(0, 0);
+
+    // DirtyEvict crossing a SnpData: the eviction data is bogus after RspSFwdM
+    line = exact_line(10);
+    device_op(D2H_RDOWN, line);
+    u_device.dlines[line].dirty = 1;
+    set_agent(0, 0, line & ~mask_of(12), 1, 1, 1, 0, 0, 16'h0007);
+    outcome = u_device.model.agent_request(0, AGENT_READ, line, 1);
+    if (!outcome.snoop) fail("bench: the model predicts no snoop for the agent");
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(SNP_DATA);
+    u_device.hold_snoops = 1;
+    snoops = u_device.snoops_seen;
+    enable_agents(4'h1);
+    while (u_device.snoops_seen == snoops) @(negedge core_clk);
+    void'(u_device.issue(D2H_DIRTYEVICT, line));
+    repeat (30) @(negedge core_clk);
+    u_device.release_snoops(3);
+    u_device.wait_idle(3000, "DirtyEvict crossing SnpData");
+    if (u_device.last_answer[line] != RSP_SFWDM) fail("bench: the device did not answer RspSFwdM");
+    enable_agents(4'h0);
+    repeat (30) @(negedge core_clk);
+    device_op(D2H_RDSHARED, line);
+    bisnp_op(BISNP_CUR, line);
+
+    // DirtyEvict at I, on a miss and on a tracked line
+    device_op(D2H_DIRTYEVICT, exact_line(11));
+    device_op(D2H_RDSHARED, exact_line(12));
+    device_op(D2H_CLEANEVICT, exact_line(12));
+    device_op(D2H_DIRTYEVICT, exact_line(12));
+    device_op(D2H_RDCURR, exact_line(12));
+
+    // CleanEvict crossing a SnpInv
+    line = exact_line(13);
+    device_op(D2H_RDOWN, line);
+    set_agent(1, 0, line & ~mask_of(12), 1, 1, 0, 1, 0, 16'h0008);
+    outcome = u_device.model.agent_request(1, AGENT_RDOWN, line, 0);
+    if (!outcome.snoop) fail("bench: the model predicts no snoop for the agent");
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(SNP_INV);
+    u_device.hold_snoops = 1;
+    snoops = u_device.snoops_seen;
+    enable_agents(4'h2);
+    while (u_device.snoops_seen == snoops) @(negedge core_clk);
+    void'(u_device.issue(D2H_CLEANEVICT, line));
+    repeat (30) @(negedge core_clk);
+    u_device.release_snoops(3);
+    u_device.wait_idle(3000, "CleanEvict crossing SnpInv");
+    enable_agents(4'h0);
+    repeat (30) @(negedge core_clk);
+    device_op(D2H_RDSHARED, line);
+    bisnp_op(BISNP_CUR, line);
+
+    // SnpInv answered RspIFwdM, data ahead of the response
+    line = exact_line(14);
+    device_op(D2H_RDOWN, line);
+    u_device.dlines[line].dirty = 1;
+    set_agent(2, 0, line & ~mask_of(12), 1, 1, 0, 1, 0, 16'h0009);
+    outcome = u_device.model.agent_request(2, AGENT_RDOWN, line, 1);
+    if (!outcome.snoop) fail("bench: the model predicts no snoop for the agent");
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(SNP_INV);
+    u_device.data_first = 1;
+    u_device.snoop_delay_min = 6;
+    u_device.snoop_delay_max = 6;
+    enable_agents(4'h4);
+    wait_agents_done(4'h4, 100);
+    u_device.wait_idle(3000, "RspIFwdM");
+    u_device.data_first = 0;
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 0;
+    enable_agents(4'h0);
+    repeat (30) @(negedge core_clk);
+    device_op(D2H_RDSHARED, line);
+    final_checks(1);
+
+    // Agent 3 enabled and a device read in the first cycle after a core
+    // reset. The reset cleared every register, so agent 3 reads the base
+    // of region 0 once with only the count, the mask, the base and the
+    // enable written, and the enable may land before the sweep is done.
+    // The agent must still wait for the sweep, or the sweep wipes its line.
+    core_reset(16);
+    void'(u_device.issue(D2H_RDSHARED, UNMAPPED));
+    u_mgmt.write(REG_CONTROL, 32'h0000_0800);
+    u_mgmt.write(12'h2CC, 32'h1);
+    u_mgmt.write(12'h048, mask_of(12) & 32'hFFFF_FFFF);
+    u_mgmt.write(12'h04C, 32'(mask_of(12) >> 32));
+    u_mgmt.write(12'h040, DEVICE_BASE[31:0]);
+    u_mgmt.write(12'h050, 32'h1);
+    mgmt_sync();
+    u_device.region_base[0] = DEVICE_BASE;
+    u_device.region_mask[0] = mask_of(12);
+    u_device.region_on[0] = 1;
+    $display("races: agent 3 runnable from edge %0d, sweep ends at edge %0d", u_device.edge_count,
+             release_edge + SWEEP_CYCLES);
+    void'(u_device.model.agent_request(3, AGENT_READ, DEVICE_BASE, 0));
+    wait_sweep();
+    wait_agents_done(4'h8, 200);
+    u_device.wait_idle(3000, "read after core reset");
+    repeat (20) @(negedge core_clk);
+    bisnp_op(BISNP_CUR, DEVICE_BASE);
+    device_op(D2H_RDSHARED, DEVICE_BASE);
+    bisnp_op(BISNP_CUR, DEVICE_BASE);
+    enable_agents(4'h0);
+    expected_errors = 0;
+    expected_soft = 1;
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------
+  // random: the workload mix under heavy back-pressure, idle gaps, late
+  // and random snoop answers
+  task automatic run_random();
+    wait_sweep();
+    configure_standard(1, 1);
+    set_agent(0, 1, '0, 7, 0, 5, 5, 5, 16'(seed_value * 31 + 1));
+    set_agent(1, 1, '0, 1, 0, 9, 3, 3, 16'(seed_value * 17 + 2));
+    set_agent(2, 2, '0, 3, 0, 4, 6, 5, 16'(seed_value * 13 + 3));
+    set_agent(3, 2, '0, 1, 0, 7, 7, 1, 16'(seed_value * 11 + 4));
+    for (int c = 0; c < 4; c++) begin
+      u_device.ready_pct[c] = 50 + random_below(40);
+      u_device.idle_pct[c] = random_below(30);
+    end
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 60;
+    u_device.pull_delay = random_below(20);
+    u_device.random_answers = 1;
+    enable_agents(4'hF);
+    traffic_on = 1;
+    fork
+      traffic(45, 15, 32);
+    join_none
+    for (int phase = 0; phase < 4; phase++) begin
+      repeat (2500) @(negedge core_clk);
+      u_device.data_first = random_below(2);
+      for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 40 + random_below(61);
+    end
+    enable_agents(4'h0);
+    stop_traffic();
+    u_device.wait_idle(20000, "random mix");
+    for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 100;
+    repeat (50) @(negedge core_clk);
+    final_checks(1);
+  endtask
+
+endmodule

@@ -115,7 +115,9 @@ transaction two cycles ahead, and the one four cycles ahead, held in a
 history register. S3 merges exactly those two.
 
 The pipeline never stalls after S0. A transaction is issued only when every
-egress queue has room for its worst-case output, when a replay slot is free
+egress queue has room for its worst-case output (each queue holds 10
+messages, its output register included, because a credit returns about ten
+cycles after it is taken, from S0 through S4, the queue and the port), when a replay slot is free
 for it, and after the post-reset sweep. A transaction that is held at S4
 writes nothing, sends nothing and goes to the replay queue.
 
@@ -142,7 +144,16 @@ An entry is allocated at S4 when a transaction needs a device message back:
 a snoop to the device, for an agent's request or for a victim, or a write
 pull. The entry index is the UQID of the host's snoop or pull, so the
 device's responses and data find their entry by UQID. A GO needs no entry.
-``PENDING_ENTRIES`` is 32 (accepted 24 to 48).
+``PENDING_ENTRIES`` is 40 (accepted 24 to 48).
+
+The size follows from an entry's life. On a bank-alternating stream in which
+every request evicts a line that the device holds, one entry is allocated a
+cycle. With a 40 ns round trip at the ports (32 cycles), an entry lives 37
+cycles, because the egress queue and output register, the input register
+and ingress, and the free-entry choice add five. A replayed request reuses
+an entry about every 39 cycles, so 32 entries sustain only about 0.8
+transactions a cycle there, and 40 sustain one. The bench measures it
+(``test=workload``, victim-heavy alternating stream).
 
 At S4 the transaction's line address is compared with every valid entry,
 including the one allocated in the previous cycle. The compare is made at S3

@@ -2,7 +2,7 @@
 module foix_hce
   import hce_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 40
 ) (
   // clocks and resets
   input  logic                core_clk,

@@ -12,7 +12,7 @@ package hce_pkg;
   localparam int REGIONS = 8;
   localparam int ENTRY_W = 6;
   localparam int PAYLOAD_W = 512;
-  localparam int EGRESS_DEPTH = 8;
+  localparam int EGRESS_DEPTH = 10;
   localparam int REPLAY_SLOTS = 8;
 
   // cache states

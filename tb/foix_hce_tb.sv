@@ -6,7 +6,7 @@ module foix_hce_tb;
   import hce_tb_pkg::*;
   import hce_ref_pkg::*;
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 40;
   localparam int SWEEP_CYCLES = 256;
 
   // register map
@@ -702,6 +702,10 @@ module foix_hce_tb;
         1: addr = STREAM_BASE | 46'h2_0000 | line_t'(2 * i);
         2: addr = STREAM_BASE | (line_t'(i + 1024) << 9) | 46'h0A3;
         3: addr = STREAM_BASE | 46'h30_0155;
+        5: begin
+          addr = STREAM_BASE | 46'h60_0000 | line_t'(2048 + i);
+          opcode = D2H_RDOWN;
+        end
         default: begin
           addr = STREAM_BASE | 46'h40_0000 | line_t'(random_below(4096));
           pick = random_below(100);
@@ -725,6 +729,35 @@ module foix_hce_tb;
     end
     cycles = int'(u_device.done_log[1050] - u_device.done_log[50]);
     $display("stream %s: %0d cycles for 1000 requests in steady state", name, cycles);
+  endtask
+
+  // Bank-alternating RdOwn stream in which every request misses and evicts
+  // a line that the device holds: 2,048 sequential lines fill every way of
+  // the empty directory, and the stream goes on with the next 1,100 lines.
+  // Each SnpInv is answered 32 edges (40 ns) after the device takes it.
+  task automatic measure_victim_stream(output int cycles);
+    int snoops_before;
+    logic [31:0] value;
+    snoops_before = u_device.snoops_seen;
+    for (int i = 0; i < 2048; i++) void'(u_device.issue(D2H_RDOWN, STREAM_BASE | 46'h60_0000 | line_t'(i), 1));
+    u_device.wait_idle(20000, "directory fill");
+    if (u_device.snoops_seen != snoops_before) begin
+      fail($sformatf("directory fill: %0d snoops, expected none into an empty directory",
+                     u_device.snoops_seen - snoops_before));
+    end
+
+    u_device.snoop_delay_min = 32;
+    u_device.snoop_delay_max = 32;
+    snoops_before = u_device.snoops_seen;
+    measure_stream("victim-alternating", 5, cycles);
+    if (u_device.snoops_seen - snoops_before != 1100) begin
+      fail($sformatf("victim-alternating: %0d victim snoops for 1100 misses into a full directory",
+                     u_device.snoops_seen - snoops_before));
+    end
+    u_device.snoop_delay_min = 0;
+    u_device.snoop_delay_max = 0;
+    read_counter(COUNT_LATENCY, value);
+    $display("victim-alternating: longest entry life %0d cycles (COUNTER 11)", value);
   endtask
 
   // run selection
@@ -803,7 +836,7 @@ module foix_hce_tb;
   // on every channel for the activity
   task automatic run_workload();
     int lookup;
-    int stream_cycles [5];
+    int stream_cycles [6];
     int worst;
     line_t addr;
 
@@ -813,7 +846,6 @@ module foix_hce_tb;
     $display("FIGURE lookup_cycles %0d", lookup);
 
     measure_stream("alternating", 0, stream_cycles[0]);
-    $display("FIGURE alternating_cycles %0d", stream_cycles[0]);
     measure_stream("same-bank", 1, stream_cycles[1]);
     measure_stream("same-set", 2, stream_cycles[2]);
     measure_stream("same-line", 3, stream_cycles[3]);
@@ -822,6 +854,14 @@ module foix_hce_tb;
     for (int i = 1; i < 5; i++) if (stream_cycles[i] > worst) worst = stream_cycles[i];
     $display("FIGURE worst_stream_cycles %0d", worst);
     final_checks(1);
+
+    // the alternating figure also covers a stream of victim snoops
+    core_reset(12);
+    wait_sweep();
+    configure_standard(0, 0);
+    measure_victim_stream(stream_cycles[5]);
+    final_checks(1);
+    $display("FIGURE alternating_cycles %0d", stream_cycles[0] > stream_cycles[5] ? stream_cycles[0] : stream_cycles[5]);
 
     // 1,000 DirtyEvicts of device-held lines in bank 0
     core_reset(12);

@@ -85,7 +85,7 @@ var
   -- version of the newest value of the line, wherever it is
   latest: Version;
 
--- helpers
+-- functions
 
 function Next(v: Version): Version;
 begin

@@ -209,7 +209,7 @@ var
   truth: array [line_t] of version_t;
 
 
--- helpers
+-- functions
 
 function bank_of(l: line_t): bank_t;
 begin

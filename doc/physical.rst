@@ -1,0 +1,385 @@
+Floorplan and clocking
+======================
+
+foix_hce is closed flat on ASAP7. The die is a rectangle 1.3 times as tall as
+it is wide, with the eight directory SRAMs in two rows in the east part, the
+link ingress on the west edge and the egress on the north edge. Data flows
+from west to north around the SRAM field: ingress, the arbiter and the
+agents sit in a column along the west edge, the directory banks in the
+middle, and the later pipeline stages, the pending-line table and egress in
+a band along the north edge. Management, the register file, the counters
+and the event log fill a band along the south edge.
+
+::
+
+                 north: egress pins (M5)
+      +--------------------------------------------+
+      | egress, H2D payload, S3, S4, pending table |
+      +-----------+--------------------------------+
+      | ingress,  | bank 1: [w0>|<w1][w2>|<w3]     |
+  west| decode,   +--------------------------------+ east:
+  (M4)| arbiter,  | bank 0: [w0>|<w1][w2>|<w3]     | test
+      | S0, agents|                                | (M4)
+      +------+----+--------------------------------+
+      | log  | management, config, counters        |
+      +------+-------------------------------------+
+        south: management, clocks, resets (M5)
+
+Core size
+---------
+
+The core is sized once from the synthesized netlist, at 54% utilization,
+with the SRAMs included and every flop counted as the scan flop it becomes
+(SDFHx1, 0.36 um2). Width and height are rounded to 1.08 um, a whole number
+of rows and sites. The core is surrounded by a 1.08 um margin, where the
+pins stand. The outline is fixed at RTL freeze by giving the flow
+``CORE_WIDTH`` and ``CORE_HEIGHT``.
+
+.. list-table:: Core derivation
+   :header-rows: 1
+
+   * - item
+     - first estimate (um2)
+     - current RTL (um2)
+   * - eight fakeram_256x64 (16.72 x 42.0 um)
+     - 5,618
+     - 5,618
+   * - one fakeram7_128x64 (16.72 x 21.6 um)
+     - 361
+     - 361
+   * - standard cells, 12,617 flops counted as SDFHx1
+     - about 6,000
+     - 9,642
+   * - core at 54%
+     - about 22,200 (130.7 x 169.6 um)
+     - 28,812 (149.04 x 193.32 um)
+
+The synthesized logic came out half as large again as the first estimate,
+so the outline is larger than the 131 x 170 um first foreseen.
+
+The floorplan stage prints the figures of each run and records the starting
+utilization in the database, where ``make check-floorplan`` finds it.
+
+SRAM placement
+--------------
+
+Each bank is a row of four ways, 16.72 um wide and 42 um tall, in two pairs.
+The pins of a fakeram all lie on its west edge (M4), so ways 0 and 2 are
+mirrored (MY) to face east and ways 1 and 3 keep R0 to face west. The two
+ways of a pair thus look at each other across a 10 um channel, which holds
+that pair's tag compares and read registers. The pairs stand back to back, so no sliver of rows is left between
+them, and the row is flush with the east edge of the core. Bank 0 sits on
+top of the south band and bank 1 directly on top of bank 0, as the pins are
+on the vertical edges only.
+
+.. list-table:: Vertical budget of the core (current outline)
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - holds
+   * - south
+     - 30.24
+     - event log SRAM, management, register file, counters
+   * - bank 0 and bank 1
+     - 84.24
+     - the SRAM rows, and the west column beside them
+   * - north
+     - 78.84
+     - egress, S3, S4, pending table, replay
+
+A bank row is 4 x 16.72 + 2 x 10 = 86.9 um wide (each SRAM is rounded down
+to a site, so a channel is 10.00 to 10.05 um), which leaves a west column of
+about 62 um. Bank 1 stands 0.12 um above bank 0, on the next row boundary.
+The event log SRAM sits in the south-west corner, mirrored so that its pins
+face east into the management logic.
+
+Rows end 2 um from every SRAM (the halo), and no cell is placed in that
+ring. The 6 um of each channel between the halos belong to the pair's bank
+logic: the read registers of its two ways, their hit and parity registers,
+the compare and parity logic that feeds only those registers, and the tie
+cells of the two SRAMs' constant inputs. Each
+bank's share of a channel is an exclusive fence that holds these cells and
+nothing else. A soft blockage over the channel keeps the global placer's
+density low there, and the fences are set right after global placement,
+since the placer's own region support miscounts the SRAMs beside them and
+diverges. Detailed placement then puts the bank logic into its fences and
+everything else out. The flow finds the registers by name
+(``bank_ways`` bit 256 *b* + 64 *w* + *i*, ``bank_hit`` and
+``bank_parity_bad`` bit 4 *b* + *w*, for bank *b* and way *w*) and the logic by
+tracing back from them. A bank's pair takes 118 registers and about 360
+cells, some 70 um2, in a fence of 5.9 x 41.9 um, so the fence is under a
+third full. Legalization may move a cell as far as it must (the limit is
+500 um across and 300 um up or down), since a cell that global placement
+left in a channel can only leave it at the ends of the SRAM rows.
+
+Taps stand every 25 um along each row, and rows that end at an SRAM or the
+core edge get a tap cell at each end.
+
+Pins
+----
+
+Each edge holds one group of ports, in interface order, spread at an even
+pitch on its layer's tracks over the usable length of the edge.
+
+.. list-table:: Pins by edge (1,410 in all)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - count
+     - span
+   * - west
+     - M4
+     - d2h_rsp, d2h_data, d2h_req, bisnp (north to south)
+     - 677
+     - above the event log SRAM
+   * - north
+     - M5
+     - h2d_req, h2d_rsp, birsp, h2d_data (west to east)
+     - 641
+     - the whole edge
+   * - south
+     - M5
+     - mgmt_in, mgmt_out, mgmt_clk, mgmt_rst_n; core_clk and core_rst_n
+       at the middle of the edge
+     - 74
+     - east of the event log SRAM
+   * - east
+     - M4
+     - test_mode, scan_en, scan_in, scan_out
+     - 18
+     - beside the north band, clear of the SRAM rows
+
+On the current outline the north edge offers 3,105 tracks of M5 at 0.048
+um, so the 641 egress pins stand 4.8 tracks apart on average, and the west
+edge, above the event log, gives the 677 ingress pins 5.2 tracks each. On
+the first estimate's outline the figures would be 4.2 and 4.5 tracks. The test pins
+avoid the part of the east edge beside the SRAM rows, because the SRAMs
+block M1 to M4 there.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - pitch (um)
+     - note
+   * - M1, M2
+     - rails, 0.018 um
+     - 0.54
+     - along the rows
+   * - M5
+     - straps, 0.12 um
+     - 5.4
+     - over the cells and over the SRAMs, joined to their M4 supply pins
+   * - M6
+     - straps, 0.288 um
+     - 5.4
+     -
+   * - M8
+     - straps, 1.6 um
+     - 21.6
+     - in the gaps between M6 pairs, joined to M5 by stacked vias
+   * - M9
+     - straps, 1.6 um
+     - 21.6
+     - the VDD and VSS pins of the block
+
+The M8 straps run between the M6 straps, so the stacked vias from M5 to M8
+never land on an M6 strap of the other net. The vias from M5 up to M8 are
+spread to a cut pitch of 0.078 um and those from M8 to M9 to 0.114 um, since
+the default arrays break the deck's cut spacing. The SRAMs draw 2.0 mW each
+(256x64) and 1.2 mW (128x64) at full access rate.
+
+Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry only power.
+
+Clocks and timing budget
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - reaches
+     - pin
+   * - core_clk
+     - 1.25
+     - everything but the management packet logic
+     - middle of the south edge
+   * - mgmt_clk
+     - 4.0
+     - management packet parser and formatter
+     - south edge, by the management pins
+
+The clocks are asynchronous to each other. Both get a setup uncertainty of
+35 ps and a hold uncertainty of 8 ps, and every cell and net delay gets a 5%
+derate early and late. The SRAM Liberty is typical only, so SRAM arcs get
+10% instead, and figures that rest on them are estimates.
+
+A register-to-register path at the slow corner has about 1,100 ps of logic
+and wire: 1,250 ps less 35 ps of uncertainty, 60 ps of skew between the
+gated branches, and about 55 ps of derate on the path itself. The pipeline
+stages are planned against that figure:
+
+.. list-table:: Stage estimates at the slow corner
+   :header-rows: 1
+
+   * - path
+     - estimate (ps)
+   * - S2: SRAM clock to rd_out, per-way compare, hit register
+     - 550
+   * - S3: gather from a bank (up to 115 um), merge, victim, register
+     - 850
+   * - S4: pending compare, hold or forward, allocation
+     - 900
+
+Port budgets count from the mean clock arrival at the registers, so the
+port registers must stay within 60 ps of that mean. A link input leaves
+750 ps, less uncertainty and setup, from the pin to its boundary register,
+and a link output 690 ps from the clock to the pin.
+
+.. list-table:: Port budgets (func mode)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - d2h_*, bisnp_* inputs and the h2d and birsp readies
+     - core_clk
+     - 500
+     -
+   * - h2d_*, birsp_* outputs and the d2h and bisnp readies
+     - core_clk
+     -
+     - 560
+   * - mgmt_in_*, mgmt_out_*
+     - mgmt_clk
+     - 1,800
+     - 1,800
+
+Every minimum delay is 0. Every input is driven by a BUFx2_ASAP7_75t_R and
+every output loads 10 fF. The budgets hold in functional use only. In the
+shift mode the tester holds the link and management ports, so they carry a
+bound of 1,250 ps from or to the pin instead of a delay.
+
+The resets, the scan ports and the management crossing carry a bound of
+1,250 ps with no hold check instead of a budget. The crossing paths are the
+synchronizer inputs of req, ack and the two alive flags, and the request and
+answer bundles into the registers that take them.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - files
+     - settings
+   * - flow
+     - foix_hce.sdc
+     - test_mode 0, scan_en free and bounded at 1,250 ps from the pin,
+       port budgets, fanout at most 24
+   * - func
+     - foix_hce.sdc, func.sdc
+     - test_mode 0, scan_en 0, port budgets
+   * - shift
+     - foix_hce.sdc, shift.sdc
+     - test_mode 1, scan_en 1, both clocks at 10 ns, no port budgets
+
+The flow leaves scan_en free so that repair sees the shift paths. Sign-off
+holds it by case analysis in each mode. The fanout limit asks repair for
+buffer trees on wide nets, which it otherwise strings along a chain.
+
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts, and the later stages are the team's
+own Tcl, one OpenROAD session each, each saving its database in
+``build/flow/results``. A stage reruns only when the content of one of its
+inputs (database, scripts, constraints, macro set) changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - work
+   * - synthesis
+     - 1_synth.v
+     - Yosys at the slow corner, no adder cells, clock gates on register
+       enables ahead of flop mapping, flops named after their registers;
+       LVT first, then RVT and SLVT
+   * - floorplan
+     - 2_floorplan.odb
+     - outline, SRAMs, taps, channel blockages, pins, power grid
+   * - scan swap
+     - 2_scan.odb
+     - every DFFHQN becomes an SDFHx1, every clock gate's test enable goes
+       to scan_en
+   * - global placement
+     - 3_1_global_place.odb
+     - timing driven, then the bank logic fences, and the eight scan chains
+       stitched by location
+   * - repair
+     - 3_2_resize.odb
+     - slew, capacitance and long wires, port buffers, setup at the slow
+       and fast corners
+   * - detailed placement
+     - 3_place.odb
+     - legal placement and the placed design's reports
+
+The macro set that the flow sees comes from ``flow/platform_setup.sh``,
+which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives
+the flow the views of the two that the design uses. ``make check-withdrawn``
+fails if any netlist names the withdrawn shape.
+
+``make ci-flow`` runs the flow through global placement and then fails on a
+constraint that matches nothing, an endpoint that no constraint times, an
+illegal SRAM placement or an unconnected supply. ``make check-floorplan``
+holds a placed database to this document: outline, starting utilization,
+SRAM orientation and channels, halos, pin edges and layers, routing layers
+and the eight chains.
+
+Status
+------
+
+The flow runs at full size through detailed placement. The clock tree,
+routing and hold repair are not built yet, so the figures below use ideal
+clocks and placement parasitics, and those that rest on the typical-only
+SRAM view are estimates.
+
+.. list-table:: Latest placement (slow corner SS, fast corner FF)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup worst slack, slow
+     - -198 ps (target at this stage: -62 ps)
+   * - setup total negative slack, slow
+     - -73.4 ns
+   * - hold worst slack, fast
+     - -12.8 ps, before hold repair
+   * - cells, standard cell area
+     - 71,046, 10,438 um2
+   * - utilization of the core
+     - 57.0%
+   * - SLVT share of the cells
+     - 8.8%
+
+The failing paths are deep logic, some of it stretched across the die. The
+longest runs from the pending table's timeout scan through the event
+selection into the event log's input FIFO (21 logic levels and 20 buffers,
+from the north band to the south band). Others end in S4 (victim choice and
+line), in the replay queue, at S0 and at the agents.
+
+``make check-floorplan`` passes on this placement, ``make ci-flow``
+passes on its global placement, and an early sign-off run on that global
+placement passes its constraint and tap checks.

@@ -25,7 +25,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-withdrawn \
-        model test signoff clean FORCE
+        model test signoff picture scan-shift x-check clean FORCE
 all: place
 
 # A stage's stamp is rewritten only when the content of its inputs or its
@@ -109,6 +109,20 @@ check-floorplan: $(CHECK_ODB)
 
 check-withdrawn: $(RESULTS)/1_synth.v
 	scripts/check_no_withdrawn.sh $(RESULTS)/*.v
+
+# layout picture of the placed design, for runs/ and the README
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture: $(PICTURE_ODB)
+	env $(STAGE_ENV) PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(REPORTS)/layout.png \
+		xvfb-run -a $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+# scan shift through every chain of the placed design
+scan-shift: $(RESULTS)/3_place.odb
+	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
+
+# four-state run: no control output unknown after reset
+x-check:
+	scripts/check_x_after_reset.sh
 
 # verification and sign-off
 model:

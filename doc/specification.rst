@@ -163,7 +163,9 @@ Under the bank phase that last compare cannot hit, because two transactions
 for one line share a bank and reach S4 two cycles apart, and it is kept as a
 guard. A match holds the transaction, which waits in the replay queue until
 that entry retires. A transaction held on an entry that is freed in the same
-cycle is eligible at once. A
+cycle is eligible at once. An allocation is registered at S4 and written
+into the table a cycle later; until then the registered allocation stands
+in for its entry in the S3 compare, and the free-entry choice skips it. A
 retirement pass of the matching entry itself is forwarded. The free entry is
 chosen a cycle ahead. A transaction that needs an entry when none is free is
 held too.
@@ -172,10 +174,16 @@ An entry collects the device's response and data. When it has all it waits
 for, a victim entry is freed at once, and any other entry asks the arbiter
 for a retirement pass, which writes the line's final state, clears busy and
 frees the entry at S4. Retirement passes have priority at the arbiter and
-need no replay slot, so entries always drain.
+need no replay slot, so entries always drain. A retirement pass is chosen two
+cycles before it is offered, so it is offered no earlier than two cycles
+after its entry completes, and later when an event is using the table's
+read port.
 
 An entry older than the timeout limit (a register, in cycles, 0 for none)
-logs one timeout event and stays valid.
+logs one timeout event and stays valid. The table checks one entry a cycle
+in turn, and the check takes three cycles (read the entry's time, compare
+its age, raise the event), so the event can come up to PENDING_ENTRIES + 2
+cycles after the limit passes.
 
 Replay queue
 ~~~~~~~~~~~~
@@ -185,7 +193,8 @@ index of the entry that it waits for (or none, when it waits for a free
 entry or a free way). A transaction waiting for an entry becomes eligible
 when that entry is freed; one waiting for anything else is eligible at once.
 Eligible replays go by the age of their first hold, and a replayed
-transaction keeps its slot and its age. Replays go ahead of new requests. New requests issue only
+transaction keeps its slot and its age. The oldest eligible replay of each
+bank is chosen a cycle before the arbiter considers it. Replays go ahead of new requests. New requests issue only
 while the free replay slots outnumber the transactions in S0 to S4 that could
 be held, and a replayed transaction keeps its slot until its S4 decides.
 
@@ -443,8 +452,10 @@ transactions (device requests, BISnp and agent requests that finish at S4,
 not retirement passes or holds) and the longest device round trip (an
 entry's life in cycles, kept in 16 bits). Events reach the single-ported
 event log through a four-entry FIFO. At most one event a cycle enters the
-FIFO, the pipeline's event winning over the pending table's, and the log
-takes one record a cycle, because its writes go ahead of readout. The FIFO
+FIFO, the pipeline's event winning over the pending table's. Every event is
+registered at its source and again in front of the FIFO, so it enters the
+FIFO two cycles after the cycle that raised it; counters follow one or two
+cycles after the events they count. The log takes one record a cycle, because its writes go ahead of readout. The FIFO
 therefore does not fill in practice. An event that loses in its cycle, or
 finds the log holding 128 records, is dropped and counted. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
 57:46, line address in 45:0), read out oldest first through the registers. The ID field holds the

@@ -90,20 +90,23 @@ module foix_hce
 
   // resets
   logic core_rst;
+  logic core_rst_next;
   logic mgmt_rst;
 
   hce_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_next  (core_rst_next)
   );
 
   hce_reset_sync u_mgmt_reset (
     .clk       (mgmt_clk),
     .rst_n_in  (mgmt_rst_n),
     .test_mode (test_mode),
-    .rst       (mgmt_rst)
+    .rst       (mgmt_rst),
+    .rst_next  ()
   );
 
   // configuration
@@ -176,6 +179,7 @@ module foix_hce
   hce_ingress u_ingress (
     .clk              (core_clk),
     .rst              (core_rst),
+    .rst_next         (core_rst_next),
     .scan_en          (scan_en),
     .link_enable      (sweep_done),
     .region_enable    (region_enable),

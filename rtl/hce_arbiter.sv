@@ -101,13 +101,6 @@ module hce_arbiter
   logic [3:0]      in_flight;
   logic            room;
 
-  always_comb begin
-    in_flight = '0;
-    for (int stage = 0; stage < 5; stage++) begin
-      in_flight = in_flight + 4'(holdable[stage]);
-    end
-  end
-
   assign room = 4'(replay_free) > in_flight;
 
   // grant
@@ -197,6 +190,15 @@ module hce_arbiter
           agent_pointer <= 2'(a + 1);
         end
       end
+    end
+  end
+
+  // in_flight counts the ones in holdable, kept as a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 4'(grant_new) - 4'(holdable[4]);
     end
   end
 

@@ -68,12 +68,14 @@ module hce_checker
   logic gate_enable;
   logic [1:0] error_step;
   logic [1:0] drop_step;
+  logic       event_held_valid;
 
   assign gate_enable = rst
                     || stat_clear
                     || (|transfer)
                     || pipe_event_valid
                     || pending_event_valid
+                    || event_held_valid
                     || txn_done
                     || latency_valid
                     || stat_read
@@ -89,18 +91,32 @@ module hce_checker
     .gclk        (gclk)
   );
 
-  // event merge
-  logic   event_valid;
-  event_t event_record;
+  // Event merge, registered before the FIFO because both sources sit at the
+  // far side of the die.
+  event_t event_held;
   logic   event_full;
   logic   ring_drop;
   logic   event_lost;
   logic   event_refused;
 
-  assign event_valid = pipe_event_valid || pending_event_valid;
-  assign event_record = pipe_event_valid ? pipe_event : pending_event;
   assign event_lost = pipe_event_valid && pending_event_valid;
-  assign event_refused = event_valid && event_full;
+  assign event_refused = event_held_valid && event_full;
+
+  always_ff @(posedge gclk) begin
+    if (rst || stat_clear) begin
+      event_held_valid <= 1'b0;
+    end else begin
+      event_held_valid <= pipe_event_valid || pending_event_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pipe_event_valid) begin
+      event_held <= pipe_event;
+    end else if (pending_event_valid) begin
+      event_held <= pending_event;
+    end
+  end
 
   // The event counts are registered first, so the adders below start from a
   // flop rather than from the FIFO state.
@@ -118,8 +134,8 @@ module hce_checker
     .clk          (gclk),
     .rst          (rst),
     .clear        (stat_clear),
-    .event_valid  (event_valid),
-    .event_record (event_record),
+    .event_valid  (event_held_valid),
+    .event_record (event_held),
     .event_full   (event_full),
     .ring_drop    (ring_drop),
     .busy         (log_busy),

@@ -3,12 +3,13 @@
 // A register access arrives as a bundle held stable under a four-phase req/ack
 // pair. We take the bundle into local registers, decode and perform the access
 // (counter reads and log pops wait for the checker), hold the answer on
-// cross_rdata and cross_error, and raise ack a cycle later. The alive flag goes
-// low whenever the management side is seen down, and comes up again only after
-// that side was seen low and then high with its req low, so neither side can
-// take a stale req or ack from before a reset. Everything but the synchronizers
-// and the alive logic runs on a branch clock that is enabled only during an
-// access.
+// cross_rdata and cross_error, and raise ack a cycle later. The address is
+// decoded and the read value selected in a cycle of their own, ahead of the
+// access itself. The alive flag goes low whenever the management side is seen
+// down, and comes up again only after that side was seen low and then high
+// with its req low, so neither side can take a stale req or ack from before a
+// reset. Everything but the synchronizers and the alive logic runs on a branch
+// clock that is enabled only during an access.
 module hce_config
   import hce_pkg::*;
 (
@@ -58,8 +59,9 @@ module hce_config
   localparam logic [31:0] ID_VALUE = 32'h4843_4501;
   localparam int COUNTERS = 13;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     STAT_WAIT,
     STAT_TAKE,
@@ -330,17 +332,45 @@ module hce_config
   logic write_strobe;
 
   assign access_bad = !known || (access_write && !writable);
-  assign write_strobe = state == EXECUTE && access_write && !access_bad;
+
+  // decode registered for the access
+  logic                decoded_bad;
+  logic [31:0]         decoded_value;
+  logic                decoded_control;
+  logic                decoded_timeout;
+  logic                decoded_counter;
+  logic                decoded_log_low;
+  logic [REGIONS-1:0]  decoded_region;
+  logic [AGENTS-1:0]   decoded_agent;
+
+  always_ff @(posedge gclk) begin
+    if (state == DECODE) begin
+      decoded_bad <= access_bad;
+      decoded_value <= access_write ? 32'd0 : read_value;
+      decoded_control <= hit_control;
+      decoded_timeout <= hit_timeout;
+      decoded_counter <= hit_counter;
+      decoded_log_low <= hit_log_low;
+      for (int r = 0; r < REGIONS; r++) begin
+        decoded_region[r] <= hit_region_block && region_index == 3'(r);
+      end
+      for (int a = 0; a < AGENTS; a++) begin
+        decoded_agent[a] <= hit_agent_block && agent_index == 2'(a);
+      end
+    end
+  end
+
+  assign write_strobe = state == EXECUTE && access_write && !decoded_bad;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       agent_enable <= '0;
       timeout_limit <= '0;
     end else if (write_strobe) begin
-      if (hit_control) begin
+      if (decoded_control) begin
         agent_enable <= access_wdata[11:8];
       end
-      if (hit_timeout) begin
+      if (decoded_timeout) begin
         timeout_limit <= access_wdata[15:0];
       end
     end
@@ -352,7 +382,7 @@ module hce_config
     logic [ADDR_W-1:0] base;
     logic [ADDR_W-1:0] mask;
 
-    assign selected = write_strobe && hit_region_block && region_index == 3'(region);
+    assign selected = write_strobe && decoded_region[region];
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -386,7 +416,7 @@ module hce_config
     logic [15:0]       seed;
     logic [2:0]        region;
 
-    assign selected = write_strobe && hit_agent_block && agent_index == 2'(agent);
+    assign selected = write_strobe && decoded_agent[agent];
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -437,22 +467,26 @@ module hce_config
       case (state)
         IDLE: begin
           if (access_start) begin
-            state <= EXECUTE;
+            state <= DECODE;
           end else if (notice_start) begin
             cross_ack <= 1'b1;
             state <= NOTICE;
           end
         end
 
+        DECODE: begin
+          state <= EXECUTE;
+        end
+
         EXECUTE: begin
-          if (!access_bad && !access_write && hit_counter) begin
+          if (!decoded_bad && !access_write && decoded_counter) begin
             stat_read <= 1'b1;
             state <= STAT_WAIT;
-          end else if (!access_bad && !access_write && hit_log_low) begin
+          end else if (!decoded_bad && !access_write && decoded_log_low) begin
             log_pop <= 1'b1;
             state <= LOG_WAIT;
           end else begin
-            stat_clear <= write_strobe && hit_control && access_wdata[0];
+            stat_clear <= write_strobe && decoded_control && access_wdata[0];
             state <= ANSWER;
           end
         end
@@ -500,8 +534,8 @@ module hce_config
   // answer bundle, held from before ack rises until the next access
   always_ff @(posedge gclk) begin
     if (state == EXECUTE) begin
-      cross_rdata <= access_write ? 32'd0 : read_value;
-      cross_error <= access_bad;
+      cross_rdata <= decoded_value;
+      cross_error <= decoded_bad;
     end else if (state == STAT_TAKE) begin
       cross_rdata <= stat_data;
     end else if (state == LOG_WAIT && log_pop_done) begin

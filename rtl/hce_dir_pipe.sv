@@ -119,7 +119,8 @@ module hce_dir_pipe
   logic clock_enable;
 
   assign clock_enable = rst | sweep_active | ~sweep_done | s0_valid | s1_valid | s2_valid
-                      | s3_valid | s4_valid | s5_valid | port_valid | history_valid;
+                      | s3_valid | s4_valid | s5_valid | port_valid | history_valid
+                      | pipe_event_valid | txn_done;
 
   hce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -199,9 +200,6 @@ module hce_dir_pipe
   logic [SET_W-1:0] port_set;
   logic [1:0]       port_way;
   way_entry_t       port_value;
-  logic             history_bank;
-  logic [SET_W-1:0] history_set;
-  logic [1:0]       history_way;
   way_entry_t       history_value;
 
   // banks
@@ -239,44 +237,48 @@ module hce_dir_pipe
 
   // S3 merge of the writes captured after this read, oldest first
   logic                         s3_bank;
-  logic [SET_W-1:0]             s3_set;
-  logic [TAG_W-1:0]             s3_tag;
   way_entry_t [WAYS-1:0]        merged;
   logic [WAYS-1:0]              merged_usable;
   logic [WAYS-1:0]              merged_hit;
   logic [WAYS-1:0]              raw_parity_bad;
-  logic                         history_match;
-  logic                         s5_match;
   logic                         history_tag_match;
   logic                         s5_tag_match;
   logic [WAYS-1:0][63:0]        s3_read_ways;
+  way_entry_t [WAYS-1:0]        read_entry;
   logic [WAYS-1:0]              s3_read_hit;
   logic [WAYS-1:0]              s3_read_parity_bad;
+  logic [WAYS-1:0]              s3_history_way;
+  logic                         s3_history_tag_match;
+  logic [WAYS-1:0]              s3_s5_way;
+  logic                         s3_s5_tag_match;
+  logic [WAYS-1:0]              history_select;
+  logic [WAYS-1:0]              s5_select;
+  logic [1:0]                   s3_round_robin;
+  logic [1:0]                   round_robin [2];
 
   assign s3_bank = line_bank(s3_txn.addr);
   assign s3_read_ways = s3_bank ? bank_ways[1] : bank_ways[0];
+  assign read_entry = s3_read_ways;
   assign s3_read_hit = s3_bank ? bank_hit[1] : bank_hit[0];
   assign s3_read_parity_bad = s3_bank ? bank_parity_bad[1] : bank_parity_bad[0];
-  assign s3_set = line_set(s3_txn.addr);
-  assign s3_tag = line_tag(s3_txn.addr);
-  assign history_match = history_valid & (history_bank == s3_bank) & (history_set == s3_set);
-  assign s5_match = s5_valid & (s5_bank == s3_bank) & (s5_set == s3_set);
-  assign history_tag_match = history_value.valid & (history_value.tag == s3_tag);
-  assign s5_tag_match = s5_value.valid & (s5_value.tag == s3_tag);
+  assign history_select = s3_history_way;
+  assign s5_select = {WAYS{s5_valid}} & s3_s5_way;
+  assign history_tag_match = s3_history_tag_match;
+  assign s5_tag_match = s5_value.valid & s3_s5_tag_match;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      merged[way] = way_entry_t'(s3_read_ways[way]);
+      merged[way] = read_entry[way];
       raw_parity_bad[way] = s3_read_parity_bad[way];
       merged_usable[way] = merged[way].valid & ~raw_parity_bad[way];
       merged_hit[way] = s3_read_hit[way];
-      if (history_match && history_way == 2'(way)) begin
+      if (history_select[way]) begin
         merged[way] = history_value;
         raw_parity_bad[way] = 1'b0;
         merged_usable[way] = history_value.valid;
         merged_hit[way] = history_tag_match;
       end
-      if (s5_match && s5_way == 2'(way)) begin
+      if (s5_select[way]) begin
         merged[way] = s5_value;
         raw_parity_bad[way] = 1'b0;
         merged_usable[way] = s5_value.valid;
@@ -300,51 +302,90 @@ module hce_dir_pipe
     end
   end
 
-  // victim: first invalid, then first unheld, then round robin, busy ways skipped
-  logic [1:0]            round_robin [2];
+  // Victim: first invalid, then first unheld, then round robin, busy ways
+  // skipped. The flags of each way are formed from every source before the
+  // merge picks one, and the choice is kept one-hot, to keep S3 short.
+  function automatic logic [2:0] victim_flags(input logic usable, input logic busy,
+                                              input logic [AGENTS*2-1:0] agents, input logic [1:0] device);
+    return {~usable, usable & busy, usable & ~busy & (agents == '0) & (device == MESI_I)};
+  endfunction
+
   logic [WAYS-1:0]       way_busy;
   logic [WAYS-1:0]       way_free;
   logic [WAYS-1:0]       way_unheld;
+  logic [WAYS-1:0]       free_first;
+  logic [WAYS-1:0]       unheld_first;
+  logic [WAYS-1:0]       open_first;
+  logic [WAYS-1:0]       victim_hot;
   logic                  s3_victim_ok;
   logic [1:0]            s3_victim;
   logic                  s3_victim_rr;
 
   always_comb begin
+    logic [2:0] flags;
     for (int way = 0; way < WAYS; way++) begin
-      way_busy[way] = merged_usable[way] & merged[way].busy;
-      way_free[way] = ~merged_usable[way];
-      way_unheld[way] = merged_usable[way] & ~merged[way].busy & (merged[way].agents == '0)
-                      & (merged[way].device == MESI_I);
+      flags = victim_flags(read_entry[way].valid & ~s3_read_parity_bad[way], read_entry[way].busy,
+                           read_entry[way].agents, read_entry[way].device);
+      if (history_select[way]) begin
+        flags = victim_flags(history_value.valid, history_value.busy, history_value.agents, history_value.device);
+      end
+      if (s5_select[way]) begin
+        flags = victim_flags(s5_value.valid, s5_value.busy, s5_value.agents, s5_value.device);
+      end
+      {way_free[way], way_busy[way], way_unheld[way]} = flags;
     end
   end
 
   always_comb begin
-    logic found;
-    logic [1:0] way;
-    found = 1'b0;
+    logic blocked;
+    for (int way = 0; way < WAYS; way++) begin
+      free_first[way] = way_free[way];
+      unheld_first[way] = way_unheld[way];
+      for (int lower = 0; lower < way; lower++) begin
+        free_first[way] = free_first[way] & ~way_free[lower];
+        unheld_first[way] = unheld_first[way] & ~way_unheld[lower];
+      end
+    end
+
+    // first way at or after the pointer that is not busy
+    open_first = '0;
+    for (int start = 0; start < WAYS; start++) begin
+      blocked = 1'b0;
+      for (int k = 0; k < WAYS; k++) begin
+        if (s3_round_robin == 2'(start) && !blocked && !way_busy[(start + k) % WAYS]) begin
+          open_first[(start + k) % WAYS] = 1'b1;
+        end
+        blocked = blocked | ~way_busy[(start + k) % WAYS];
+      end
+    end
+
+    s3_victim_rr = ~(|way_free) & ~(|way_unheld) & (|open_first);
+    if (|way_free) begin
+      victim_hot = free_first;
+    end else if (|way_unheld) begin
+      victim_hot = unheld_first;
+    end else begin
+      victim_hot = open_first;
+    end
+    s3_victim_ok = |victim_hot;
     s3_victim = '0;
-    s3_victim_rr = 1'b0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (!found && way_free[w]) begin
-        found = 1'b1;
-        s3_victim = 2'(w);
+    for (int way = 0; way < WAYS; way++) begin
+      if (victim_hot[way]) begin
+        s3_victim = 2'(way);
       end
     end
-    for (int w = 0; w < WAYS; w++) begin
-      if (!found && way_unheld[w]) begin
-        found = 1'b1;
-        s3_victim = 2'(w);
-      end
+  end
+
+  // victim entry, picked by the one-hot choice
+  way_entry_t s3_victim_entry;
+  logic       s3_victim_valid;
+
+  always_comb begin
+    s3_victim_entry = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      s3_victim_entry = s3_victim_entry | (merged[way] & {$bits(way_entry_t){victim_hot[way]}});
     end
-    for (int k = 0; k < WAYS; k++) begin
-      way = round_robin[s3_bank] + 2'(k);
-      if (!found && !way_busy[way]) begin
-        found = 1'b1;
-        s3_victim = way;
-        s3_victim_rr = 1'b1;
-      end
-    end
-    s3_victim_ok = found;
+    s3_victim_valid = |(victim_hot & merged_usable);
   end
 
   // transactions that allocate a way on a miss
@@ -404,8 +445,8 @@ module hce_dir_pipe
       s4_line <= merged[s3_hit_way];
       s4_victim_ok <= s3_victim_ok;
       s4_victim_way <= s3_victim;
-      s4_victim_valid <= merged_usable[s3_victim];
-      s4_victim <= merged[s3_victim];
+      s4_victim_valid <= s3_victim_valid;
+      s4_victim <= s3_victim_entry;
       s4_parity_bad <= |raw_parity_bad;
     end
   end
@@ -667,6 +708,31 @@ module hce_dir_pipe
     next.parity = ^next[62:0];
   end
 
+  // Merge selects for S3, compared at S2 against what S5 and the history will
+  // hold in the next cycle. S5 will hold the current S4 transaction, whose
+  // written way always carries the tag of its own address. The round-robin
+  // pointer of the S2 bank cannot move at this edge, because the transaction
+  // now in S3 belongs to the other bank.
+  logic history_set_match;
+  logic s5_set_match;
+
+  assign history_set_match = port_valid & (port_bank == line_bank(s2_txn.addr))
+                           & (port_set == line_set(s2_txn.addr));
+  assign s5_set_match = line_bank(s4_txn.addr) == line_bank(s2_txn.addr)
+                      && line_set(s4_txn.addr) == line_set(s2_txn.addr);
+
+  always_ff @(posedge gclk) begin
+    if (s2_valid) begin
+      for (int way = 0; way < WAYS; way++) begin
+        s3_history_way[way] <= history_set_match & (port_way == 2'(way));
+        s3_s5_way[way] <= s5_set_match & (write_way == 2'(way));
+      end
+      s3_history_tag_match <= port_value.valid & (port_value.tag == line_tag(s2_txn.addr));
+      s3_s5_tag_match <= line_tag(s4_txn.addr) == line_tag(s2_txn.addr);
+      s3_round_robin <= round_robin[line_bank(s2_txn.addr)];
+    end
+  end
+
   // S4 outputs
   assign alloc_valid = act & need_entry;
   assign alloc_kind = entry_kind;
@@ -676,7 +742,7 @@ module hce_dir_pipe
   assign alloc_device_e = victim_snoop ? (s4_victim.device == MESI_E) : (line_device == MESI_E);
   assign alloc_agent = agent;
   assign alloc_agent_op = agent_op;
-  assign retire_free = act & is_retire;
+  assign retire_free = s4_valid & is_retire;
 
   assign hold_valid = hold;
   assign hold_txn = s4_txn;
@@ -710,19 +776,29 @@ module hce_dir_pipe
   assign birsp_msg.opcode = birsp_opcode;
   assign birsp_msg.bitag = s4_txn.id;
 
-  assign txn_done = act & ~is_retire;
-
-  // events
-  always_comb begin
-    pipe_event_valid = act & (any_error | s4_parity_bad);
-    pipe_event.id = s4_txn.id;
-    pipe_event.addr = s4_txn.addr;
-    if (s4_txn.no_match && (is_device || is_bisnp)) begin
-      pipe_event.code = EV_NO_MATCH;
-    end else if (any_error) begin
-      pipe_event.code = EV_OPCODE;
+  // Events and the transaction count are registered here, so the S4 decision
+  // does not travel to the checker in the same cycle.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pipe_event_valid <= 1'b0;
+      txn_done <= 1'b0;
     end else begin
-      pipe_event.code = EV_PARITY;
+      pipe_event_valid <= act & (any_error | s4_parity_bad);
+      txn_done <= act & ~is_retire;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s4_valid) begin
+      pipe_event.id <= s4_txn.id;
+      pipe_event.addr <= s4_txn.addr;
+      if (s4_txn.no_match && (is_device || is_bisnp)) begin
+        pipe_event.code <= EV_NO_MATCH;
+      end else if (any_error) begin
+        pipe_event.code <= EV_OPCODE;
+      end else begin
+        pipe_event.code <= EV_PARITY;
+      end
     end
   end
 
@@ -753,9 +829,6 @@ module hce_dir_pipe
       port_value <= s5_value;
     end
     if (port_valid) begin
-      history_bank <= port_bank;
-      history_set <= port_set;
-      history_way <= port_way;
       history_value <= port_value;
     end
   end

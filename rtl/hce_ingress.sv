@@ -8,6 +8,7 @@ module hce_ingress
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             rst_next,
   input  logic                             scan_en,
   input  logic                             link_enable,
 
@@ -149,7 +150,7 @@ module hce_ingress
     // boundary registers share one gate, woken by the valid pin
     hce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst || port_valid[channel] || main_held || (link_enable ^ ready_q)),
+      .enable      (rst || rst_next || port_valid[channel] || main_held || (link_enable ^ ready_q)),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
@@ -170,7 +171,7 @@ module hce_ingress
           main_held <= skid_valid || take;
         end
         skid_valid <= skid_next;
-        ready_q <= link_enable && !skid_next;
+        ready_q <= link_enable && !skid_next && !rst_next;
       end
     end
 
@@ -217,8 +218,7 @@ module hce_ingress
       end
     end
 
-    // ready drops in the first cycle of reset, before its register sees it
-    assign port_ready[channel] = ready_q && !rst;
+    assign port_ready[channel] = ready_q;
     assign main_valid[channel] = main_held;
     assign decode_valid[channel] = decode_held;
     assign decode_txn[channel] = decode_q;
@@ -231,13 +231,13 @@ module hce_ingress
 
   hce_clock_gate u_rsp_gate (
     .clk         (clk),
-    .enable      (rst || d2h_rsp_valid || rsp_valid || (link_enable ^ rsp_ready_q)),
+    .enable      (rst || rst_next || d2h_rsp_valid || rsp_valid || (link_enable ^ rsp_ready_q)),
     .test_enable (scan_en),
     .gclk        (rsp_gclk)
   );
 
   assign rsp_take = d2h_rsp_valid && rsp_ready_q;
-  assign d2h_rsp_ready = rsp_ready_q && !rst;
+  assign d2h_rsp_ready = rsp_ready_q;
 
   always_ff @(posedge rsp_gclk) begin
     if (rst) begin
@@ -245,7 +245,7 @@ module hce_ingress
       rsp_ready_q <= 1'b0;
     end else begin
       rsp_valid <= rsp_take;
-      rsp_ready_q <= link_enable;
+      rsp_ready_q <= link_enable && !rst_next;
     end
   end
 
@@ -267,13 +267,13 @@ module hce_ingress
 
   hce_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (rst || d2h_data_valid || beat_valid || (link_enable ^ data_ready_q)),
+    .enable      (rst || rst_next || d2h_data_valid || beat_valid || (link_enable ^ data_ready_q)),
     .test_enable (scan_en),
     .gclk        (data_gclk)
   );
 
   assign data_take = d2h_data_valid && data_ready_q;
-  assign d2h_data_ready = data_ready_q && !rst;
+  assign d2h_data_ready = data_ready_q;
 
   always_ff @(posedge data_gclk) begin
     if (rst) begin
@@ -281,7 +281,7 @@ module hce_ingress
       data_ready_q <= 1'b0;
     end else begin
       beat_valid <= data_take;
-      data_ready_q <= link_enable;
+      data_ready_q <= link_enable && !rst_next;
     end
   end
 
@@ -294,17 +294,15 @@ module hce_ingress
     end
   end
 
-  // entry lookup
+  // The pending table registers the entry beside itself, so its lookup result
+  // arrives with stage 1.
   assign lookup_uqid = beat_uqid;
 
-  // stage 1: entry registered, payload held
+  // stage 1: entry registered in the pending table, payload held
   logic [ID_W-1:0] stage1_uqid;
   logic stage1_bogus;
   logic stage1_poison;
   logic [PAYLOAD_W-1:0] stage1_payload;
-  logic stage1_check;
-  logic [ADDR_W-1:0] entry_addr;
-  logic [VER_W-1:0] entry_version;
 
   always_ff @(posedge unit_gclk) begin
     if (rst) begin
@@ -320,9 +318,6 @@ module hce_ingress
       stage1_bogus <= beat_bogus;
       stage1_poison <= beat_poison;
       stage1_payload <= beat_payload;
-      stage1_check <= lookup_valid && !lookup_bogus && !beat_bogus;
-      entry_addr <= lookup_addr;
-      entry_version <= lookup_version;
     end
   end
 
@@ -338,8 +333,8 @@ module hce_ingress
     .clk     (unit_gclk),
     .load    (stage1_valid),
     .zero    (1'b0),
-    .addr    (entry_addr),
-    .version (entry_version),
+    .addr    (lookup_addr),
+    .version (lookup_version),
     .payload (expected_payload)
   );
 
@@ -357,7 +352,7 @@ module hce_ingress
       stage2_bogus <= stage1_bogus;
       stage2_poison <= stage1_poison;
       stage2_payload <= stage1_payload;
-      stage2_check <= stage1_check;
+      stage2_check <= lookup_valid && !lookup_bogus && !stage1_bogus;
     end
   end
 

@@ -5,7 +5,9 @@
 // bogus pull) or asks the arbiter for a retirement pass that frees it at S4.
 // Every S3 address is compared with the table a cycle early, so S4 only masks
 // the registered match with the entries still valid and checks the entry that
-// was allocated in the previous cycle.
+// was allocated in the previous cycle. An allocation is registered at S4 and
+// written into the table a cycle later, which keeps the S4 decision off the
+// table's wide enables.
 module hce_pending
   import hce_pkg::*;
 #(
@@ -82,8 +84,12 @@ module hce_pending
   logic [N-1:0] valid;
   logic         clock_enable;
 
+  logic         last_alloc_valid;
+  logic         event_valid_q;
+  logic         latency_pending;
+
   assign clock_enable = rst | (|valid) | s3_valid | s4_valid | rsp_valid | data_valid | replay_active
-                      | latency_valid;
+                      | latency_valid | last_alloc_valid | event_valid_q | latency_pending;
 
   hce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -97,14 +103,13 @@ module hce_pending
   logic [INDEX_W-1:0] s4_index;
   logic [INDEX_W-1:0] grant_index;
 
-  assign alloc_index = free_index[INDEX_W-1:0];
   assign s4_index = s4_entry[INDEX_W-1:0];
   assign grant_index = retire_grant_entry[INDEX_W-1:0];
 
   // entry fields
   logic [N-1:0][1:0]        kind;
   logic [N-1:0][ADDR_W-1:0] addr;
-  logic [N-1:0][VER_W-1:0]  version;
+  logic [N-1:0][VER_W-1:0]  data_version;
   logic [N-1:0]             entry_bank;
   logic [N-1:0]             snoop_inv;
   logic [N-1:0]             device_e;
@@ -128,7 +133,7 @@ module hce_pending
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      record[e] = {addr[e], version[e], kind[e], agent[e], agent_op[e], forward[e], device_after[e]};
+      record[e] = {addr[e], data_version[e], kind[e], agent[e], agent_op[e], forward[e], device_after[e]};
       stamp_record[e] = RECORD_W'(stamp[e]);
     end
   end
@@ -180,28 +185,73 @@ module hce_pending
     end
   end
 
-  // free entry for the next cycle, chosen from the table as it stands
-  logic [N-1:0]       free_mask;
+  // allocation registered at S4, written into the table in the next cycle
+  logic [ADDR_W-1:0]  last_alloc_addr;
+  logic [ENTRY_W-1:0] last_alloc_index;
+  logic [1:0]         last_alloc_kind;
+  logic [VER_W-1:0]   last_alloc_version;
+  logic               last_alloc_snoop_inv;
+  logic               last_alloc_device_e;
+  logic [1:0]         last_alloc_agent;
+  logic [1:0]         last_alloc_agent_op;
+  logic [15:0]        last_alloc_stamp;
+  logic [N-1:0]       last_alloc_hot;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      last_alloc_valid <= 1'b0;
+    end else begin
+      last_alloc_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (alloc_valid) begin
+      last_alloc_addr <= alloc_addr;
+      last_alloc_index <= free_index;
+      last_alloc_kind <= alloc_kind;
+      last_alloc_version <= alloc_version;
+      last_alloc_snoop_inv <= alloc_snoop_inv;
+      last_alloc_device_e <= alloc_device_e;
+      last_alloc_agent <= alloc_agent;
+      last_alloc_agent_op <= alloc_agent_op;
+      last_alloc_stamp <= now;
+    end
+  end
+
+  assign alloc_index = last_alloc_index[INDEX_W-1:0];
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      last_alloc_hot[e] = last_alloc_valid & (alloc_index == INDEX_W'(e));
+    end
+  end
+
+  // Free entry for the next cycle, chosen from the table as it stands. The
+  // entry registered last cycle is not in the table yet, so it is masked here.
+  logic [N-1:0]       first_mask;
+  logic [N-1:0]       second_mask;
   logic               first_valid;
   logic [ENTRY_W-1:0] first_index;
   logic               second_valid;
   logic [ENTRY_W-1:0] second_index;
 
   always_comb begin
-    free_mask = ~valid;
+    first_mask = ~valid & ~last_alloc_hot;
+    second_mask = first_mask;
     if (free_valid) begin
-      free_mask[alloc_index] = 1'b0;
+      second_mask[free_index[INDEX_W-1:0]] = 1'b0;
     end
     first_valid = 1'b0;
     first_index = '0;
     second_valid = 1'b0;
     second_index = '0;
     for (int e = N - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
+      if (first_mask[e]) begin
         first_valid = 1'b1;
         first_index = ENTRY_W'(e);
       end
-      if (free_mask[e]) begin
+      if (second_mask[e]) begin
         second_valid = 1'b1;
         second_index = ENTRY_W'(e);
       end
@@ -221,30 +271,16 @@ module hce_pending
     end
   end
 
-  // S3 compare, registered for S4
-  logic [N-1:0]       match_q;
-  logic               last_alloc_valid;
-  logic [ADDR_W-1:0]  last_alloc_addr;
-  logic [ENTRY_W-1:0] last_alloc_index;
+  // S3 compare, registered for S4, with the registered allocation standing in
+  // for its entry until the table holds it
+  logic [N-1:0] match_q;
+  logic         s3_last_alloc_match;
+
+  assign s3_last_alloc_match = last_alloc_addr == s3_addr;
 
   always_ff @(posedge gclk) begin
     for (int e = 0; e < N; e++) begin
-      match_q[e] <= s3_valid & valid[e] & (addr[e] == s3_addr);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      last_alloc_valid <= 1'b0;
-    end else begin
-      last_alloc_valid <= alloc_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (alloc_valid) begin
-      last_alloc_addr <= alloc_addr;
-      last_alloc_index <= free_index;
+      match_q[e] <= s3_valid & ((valid[e] & (addr[e] == s3_addr)) | (last_alloc_hot[e] & s3_last_alloc_match));
     end
   end
 
@@ -356,32 +392,49 @@ module hce_pending
     end
   end
 
-  // lookup for the payload check in ingress
+  // Lookup for the payload check in ingress, registered here beside the table.
+  // Ingress feeds the registered result straight into its payload generator.
   logic               lookup_in_range;
   logic [INDEX_W-1:0] lookup_index;
+  logic [RECORD_W-1:0] lookup_record;
 
   assign lookup_in_range = lookup_uqid < ID_W'(N);
   assign lookup_index = INDEX_W'(lookup_uqid);
-  logic [RECORD_W-1:0] lookup_record;
-
   assign lookup_record = select(record, lookup_index);
-  assign lookup_valid = lookup_in_range && waits_data[lookup_index];
-  assign lookup_addr = record_addr(lookup_record);
-  assign lookup_version = record_version(lookup_record) + 1'b1;
-  assign lookup_bogus = record_kind(lookup_record) == KIND_BOGUS;
 
-  // timeout scan, one entry a cycle
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_in_range && waits_data[lookup_index];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    lookup_addr <= record_addr(lookup_record);
+    lookup_version <= record_version(lookup_record);
+    lookup_bogus <= record_kind(lookup_record) == KIND_BOGUS;
+  end
+
+  // Timeout scan, one entry a cycle, in three steps: the stamp is read, the
+  // age compared, and the event raised. An entry that is valid in two
+  // consecutive cycles is the same allocation, so each step checks that the
+  // entry is still valid to avoid timing out a new entry with an old stamp.
   logic [INDEX_W-1:0] scan_index;
+  logic [INDEX_W-1:0] scan_index_read;
+  logic [INDEX_W-1:0] scan_index_aged;
+  logic [15:0]        scan_stamp;
+  logic               scan_live;
+  logic               scan_old;
   logic               scan_hit;
-  logic [15:0]        scan_age;
-
-  assign scan_age = now - 16'(select(stamp_record, scan_index));
-  assign scan_hit = (timeout_limit != '0) && valid[scan_index] && !timed_out[scan_index]
-                 && (scan_age >= timeout_limit);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       scan_index <= '0;
+      scan_index_read <= '0;
+      scan_index_aged <= '0;
+      scan_live <= 1'b0;
+      scan_old <= 1'b0;
       now <= '0;
     end else begin
       now <= now + 1'b1;
@@ -390,71 +443,144 @@ module hce_pending
       end else begin
         scan_index <= scan_index + 1'b1;
       end
+      scan_index_read <= scan_index;
+      scan_live <= valid[scan_index];
+      scan_index_aged <= scan_index_read;
+
+      // the count has moved on by one since the stamp was read
+      scan_old <= scan_live && valid[scan_index_read] && (timeout_limit != '0)
+               && (16'(now + ~scan_stamp) >= timeout_limit);
     end
   end
 
+  // stamp read
+  always_ff @(posedge gclk) begin
+    scan_stamp <= 16'(select(stamp_record, scan_index));
+  end
+
+  assign scan_hit = scan_old && valid[scan_index_aged] && !timed_out[scan_index_aged];
+
   // events: data first, then the response, then the timeout
-  logic timeout_event;
-
-  assign timeout_event = scan_hit & ~(data_stale | data_error) & ~(rsp_stale | rsp_error | rsp_data_error);
-
+  logic               timeout_event;
   logic               event_data;
   logic               event_rsp;
+  logic               event_valid;
   logic [INDEX_W-1:0] event_index;
   logic               event_known;
-  logic [RECORD_W-1:0] retire_record;
-  logic [RECORD_W-1:0] shared_record;
+  logic [5:0]         event_code;
+  logic [ID_W-1:0]    event_id;
 
   assign event_data = data_stale | data_error;
   assign event_rsp = rsp_stale | rsp_error | rsp_data_error;
-  assign event_index = event_data ? data_index : event_rsp ? rsp_index : scan_index;
+  assign timeout_event = scan_hit & ~event_data & ~event_rsp;
+  assign event_valid = event_data | event_rsp | timeout_event;
+  assign event_index = event_data ? data_index : event_rsp ? rsp_index : scan_index_aged;
   assign event_known = event_data ? data_known : event_rsp ? rsp_known : 1'b1;
 
   always_comb begin
-    pending_event_valid = event_data | event_rsp | timeout_event;
-    pending_event.addr = event_known ? record_addr(shared_record) : '0;
     if (event_data) begin
-      pending_event.code = data_stale ? EV_STALE_ID : data_code;
-      pending_event.id = data_uqid;
+      event_code = data_stale ? EV_STALE_ID : data_code;
+      event_id = data_uqid;
     end else if (event_rsp) begin
-      pending_event.code = rsp_stale ? EV_STALE_ID :
-                           rsp_data_error ? EV_DATA_UNEXPECTED : EV_RSP_UNEXPECTED;
-      pending_event.id = rsp_uqid;
+      event_code = rsp_stale ? EV_STALE_ID :
+                   rsp_data_error ? EV_DATA_UNEXPECTED : EV_RSP_UNEXPECTED;
+      event_id = rsp_uqid;
     end else begin
-      pending_event.code = EV_TIMEOUT;
-      pending_event.id = ID_W'(scan_index);
+      event_code = EV_TIMEOUT;
+      event_id = ID_W'(scan_index_aged);
     end
   end
 
-  // retirement candidate, the lowest entry of the bank in phase
-  logic [INDEX_W-1:0]  retire_pick;
-  logic                retire_found;
+  // The event is registered and reads its line address in the next cycle.
+  // The address comes from an entry that cannot be allocated again that soon.
+  logic [INDEX_W-1:0] event_index_q;
+  logic               event_known_q;
+  logic [5:0]         event_code_q;
+  logic [ID_W-1:0]    event_id_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      event_valid_q <= 1'b0;
+    end else begin
+      event_valid_q <= event_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (event_valid) begin
+      event_index_q <= event_index;
+      event_known_q <= event_known;
+      event_code_q <= event_code;
+      event_id_q <= event_id;
+    end
+  end
+
+  // Retirement passes are prepared two cycles ahead: the candidate is chosen,
+  // its record is read and registered, and the pass is offered. Two cycles
+  // ahead the arbiter serves the bank in phase now, whose pass on offer in
+  // this cycle is granted now and so is left out of the choice.
+  logic [INDEX_W-1:0] retire_next;
+  logic               retire_next_found;
+  logic [INDEX_W-1:0] retire_pick;
+  logic               retire_found;
 
   always_comb begin
-    retire_pick = '0;
-    retire_found = 1'b0;
+    retire_next = '0;
+    retire_next_found = 1'b0;
     for (int e = N - 1; e >= 0; e--) begin
-      if (wants_pass[e] && entry_bank[e] == retire_bank) begin
-        retire_found = 1'b1;
-        retire_pick = INDEX_W'(e);
+      if (wants_pass[e] && entry_bank[e] == retire_bank
+          && !(retire_valid && retire_txn.entry == ENTRY_W'(e))) begin
+        retire_next_found = 1'b1;
+        retire_next = INDEX_W'(e);
       end
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      retire_found <= 1'b0;
+      retire_pick <= '0;
+    end else begin
+      retire_found <= retire_next_found;
+      retire_pick <= retire_next;
+    end
+  end
+
   // An event borrows the retirement read port for its address, and the
-  // retirement pass waits a cycle, to save a second wide read of the table.
-  assign shared_record = select(record, pending_event_valid ? event_index : retire_pick);
-  assign retire_valid = retire_found & ~pending_event_valid;
+  // retirement pass waits for a later turn, to save a second wide read of the
+  // table.
+  logic [RECORD_W-1:0] shared_record;
+  logic [RECORD_W-1:0] retire_record;
+
+  assign shared_record = select(record, event_valid_q ? event_index_q : retire_pick);
   assign retire_record = shared_record;
 
   always_comb begin
-    retire_txn = '0;
-    retire_txn.source = SRC_RETIRE;
-    retire_txn.opcode = (record_kind(retire_record) == KIND_PULL) ? D2H_DIRTYEVICT : {3'b000, retire_record[4:3]};
-    retire_txn.id = ID_W'({record_kind(retire_record) == KIND_PULL, retire_record[2:0]});
-    retire_txn.agent = retire_record[6:5];
-    retire_txn.addr = record_addr(retire_record);
-    retire_txn.entry = ENTRY_W'(retire_pick);
+    pending_event_valid = event_valid_q;
+    pending_event.code = event_code_q;
+    pending_event.id = event_id_q;
+    pending_event.addr = event_known_q ? record_addr(shared_record) : '0;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_found & ~event_valid_q;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (retire_found && !event_valid_q) begin
+      retire_txn <= '0;
+      retire_txn.source <= SRC_RETIRE;
+      retire_txn.opcode <= (record_kind(retire_record) == KIND_PULL) ? D2H_DIRTYEVICT
+                                                                     : {3'b000, retire_record[4:3]};
+      retire_txn.id <= ID_W'({record_kind(retire_record) == KIND_PULL, retire_record[2:0]});
+      retire_txn.agent <= retire_record[6:5];
+      retire_txn.addr <= record_addr(retire_record);
+      retire_txn.entry <= ENTRY_W'(retire_pick);
+    end
   end
 
   // frees
@@ -466,7 +592,6 @@ module hce_pending
   end
 
   // entry state, written through one-hot enables
-  logic [N-1:0] alloc_hot;
   logic [N-1:0] rsp_hot;
   logic [N-1:0] data_hot;
   logic [N-1:0] grant_hot;
@@ -474,11 +599,10 @@ module hce_pending
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      alloc_hot[e] = alloc_valid & (alloc_index == INDEX_W'(e));
       rsp_hot[e] = rsp_valid & rsp_expected & (rsp_index == INDEX_W'(e));
       data_hot[e] = data_valid & data_expected & (data_index == INDEX_W'(e));
       grant_hot[e] = retire_grant & (grant_index == INDEX_W'(e));
-      timeout_hot[e] = timeout_event & (scan_index == INDEX_W'(e));
+      timeout_hot[e] = timeout_event & (scan_index_aged == INDEX_W'(e));
     end
   end
 
@@ -491,7 +615,7 @@ module hce_pending
       timed_out <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
-        if (alloc_hot[e]) begin
+        if (last_alloc_hot[e]) begin
           valid[e] <= 1'b1;
           has_rsp[e] <= 1'b0;
           has_data[e] <= 1'b0;
@@ -518,18 +642,19 @@ module hce_pending
     end
   end
 
+  // Dirty data carries the next version, so the entry keeps that one.
   always_ff @(posedge gclk) begin
     for (int e = 0; e < N; e++) begin
-      if (alloc_hot[e]) begin
-        kind[e] <= alloc_kind;
-        addr[e] <= alloc_addr;
-        entry_bank[e] <= alloc_addr[0];
-        version[e] <= alloc_version;
-        snoop_inv[e] <= alloc_snoop_inv;
-        device_e[e] <= alloc_device_e;
-        agent[e] <= alloc_agent;
-        agent_op[e] <= alloc_agent_op;
-        stamp[e] <= now;
+      if (last_alloc_hot[e]) begin
+        kind[e] <= last_alloc_kind;
+        addr[e] <= last_alloc_addr;
+        entry_bank[e] <= last_alloc_addr[0];
+        data_version[e] <= last_alloc_version + 1'b1;
+        snoop_inv[e] <= last_alloc_snoop_inv;
+        device_e[e] <= last_alloc_device_e;
+        agent[e] <= last_alloc_agent;
+        agent_op[e] <= last_alloc_agent_op;
+        stamp[e] <= last_alloc_stamp;
       end
       if (rsp_hot[e]) begin
         device_after[e] <= rsp_device;
@@ -538,8 +663,11 @@ module hce_pending
     end
   end
 
-  // entry life, reported once per cycle with the retirement first
+  // Entry life, reported once per cycle with the retirement first. The freed
+  // entry is registered and its stamp read in the next cycle, when the count
+  // has moved on by one.
   logic [INDEX_W-1:0] free_pick;
+  logic [INDEX_W-1:0] free_pick_q;
 
   always_comb begin
     free_pick = '0;
@@ -555,15 +683,20 @@ module hce_pending
 
   always_ff @(posedge gclk) begin
     if (rst) begin
+      latency_pending <= 1'b0;
       latency_valid <= 1'b0;
     end else begin
-      latency_valid <= retire_free | (|self_free);
+      latency_pending <= retire_free | (|self_free);
+      latency_valid <= latency_pending;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (retire_free || (|self_free)) begin
-      latency_cycles <= now - 16'(select(stamp_record, free_pick));
+      free_pick_q <= free_pick;
+    end
+    if (latency_pending) begin
+      latency_cycles <= now + ~16'(select(stamp_record, free_pick_q));
     end
   end
 

@@ -3,7 +3,7 @@
 // A held transaction takes a free slot and keeps it through every replay until
 // an S4 pass completes it. A slot that waits for an entry becomes ready when
 // that entry is freed, in the same cycle as the hold if need be. Ready slots go
-// to the arbiter oldest first, one candidate per bank.
+// to the arbiter oldest first, one candidate per bank, chosen a cycle ahead.
 module hce_replay
   import hce_pkg::*;
 #(
@@ -46,10 +46,14 @@ module hce_replay
 
   assign active = |valid;
 
-  always_comb begin
-    free_slots = '0;
-    for (int s = 0; s < N; s++) begin
-      free_slots = free_slots + (SLOT_W + 1)'(~valid[s]);
+  // Free slots are counted in a register, which the arbiter's admission check
+  // reads. A new hold takes a slot and a replayed pass that completes gives
+  // its slot back; a replayed hold keeps the slot it has.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slots <= (SLOT_W + 1)'(N);
+    end else begin
+      free_slots <= free_slots - (SLOT_W + 1)'(hold_valid && !hold_replayed) + (SLOT_W + 1)'(release_valid);
     end
   end
 
@@ -118,22 +122,61 @@ module hce_replay
     end
   end
 
-  // oldest ready slot of each bank
+  // Oldest ready slot of each bank, registered for the next cycle. The arbiter
+  // then serves the other bank than in this cycle, so this cycle's grant never
+  // takes the slot registered for it.
+  logic [1:0]             next_valid;
+  logic [1:0][SLOT_W-1:0] next_slot;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [N-1:0] eligible;
-      candidate_valid[b] = 1'b0;
-      candidate_slot[b] = '0;
+      next_valid[b] = 1'b0;
+      next_slot[b] = '0;
       for (int s = 0; s < N; s++) begin
         eligible[s] = valid[s] & ready[s] & (txn[s].addr[0] == b[0]);
       end
       for (int s = 0; s < N; s++) begin
         if (eligible[s] && !(|(eligible & older_column(SLOT_W'(s))))) begin
-          candidate_valid[b] = 1'b1;
-          candidate_slot[b] = SLOT_W'(s);
+          next_valid[b] = 1'b1;
+          next_slot[b] = SLOT_W'(s);
         end
       end
-      candidate_txn[b] = txn[candidate_slot[b]];
+    end
+  end
+
+  // the source is registered too, because the arbiter's credit check needs it first
+  logic [1:0][2:0]   candidate_source;
+  logic [1:0][2:0]   next_source;
+  logic [N-1:0][2:0] slot_source;
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      slot_source[s] = txn[s].source;
+    end
+    for (int b = 0; b < 2; b++) begin
+      next_source[b] = slot_source[next_slot[b]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= '0;
+      candidate_slot <= '0;
+      candidate_source <= '0;
+    end else begin
+      candidate_valid <= next_valid;
+      candidate_slot <= next_slot;
+      candidate_source <= next_source;
+    end
+  end
+
+  always_comb begin
+    txn_t offered;
+    for (int b = 0; b < 2; b++) begin
+      offered = txn[candidate_slot[b]];
+      offered.source = candidate_source[b];
+      candidate_txn[b] = offered;
     end
   end
 

@@ -1,0 +1,16 @@
+# Layout picture of a database for runs/ and the README
+# openroad -no_init -exit scripts/layout_picture.tcl under xvfb-run, with the
+# flow's environment and PICTURE_ODB and PICTURE_PNG set
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+read_db $::env(PICTURE_ODB)
+
+# cells, macros and pins, no wires
+set view {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+gui::show "$view; save_image -width 800 $::env(PICTURE_PNG)" false

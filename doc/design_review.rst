@@ -150,8 +150,10 @@ Cases of the second reading
      - Evictions and snooped requests take two directory passes, so a stream
        of DirtyEvicts in one bank takes about four cycles each.
      - medium
-     - Open. The retirement pass is kept; the bench measures the stream and
-       the figure is listed as a miss.
+     - Open. The case holds: 1,000 DirtyEvicts of device-held lines in one
+       bank take 3,996 cycles, against one transaction per two cycles. The
+       retirement pass is kept for now and the miss is listed as pending.
+       The fix is a retirement that writes without a read pass.
      - bench ``test=workload`` (DirtyEvict stream, printed)
    * - C2
      - A DirtyEvict that finds the device at S after a snoop (RspSFwdM) was
@@ -164,8 +166,12 @@ Cases of the second reading
      - 32 entries cannot cover a 40 ns round trip plus the stages inside
        the block at one exchange a cycle.
      - medium
-     - PENDING_ENTRIES sized from the first synthesis within 24 to 48.
-     - bench ``test=workload`` (worst stream)
+     - The case holds, and the egress credits limit the same stream. A
+       bank-alternating stream that evicts a device-held line on every
+       request took 1,250 cycles for 1,000 at 32 entries and 1,000 at 40
+       entries with egress queues of 10. PENDING_ENTRIES is 40.
+     - bench ``test=workload`` (victim-heavy alternating stream, part of
+       ``alternating_cycles``)
    * - C4
      - Reset asserted asynchronously into synchronous-reset flops could send
        a GO with a cleared CQID.

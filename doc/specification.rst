@@ -363,8 +363,9 @@ Device responses to host snoops
        device was at E
      - with the FwdM responses only, at the next version
 
-A device may drop a clean line silently, so RspIHitI is accepted in every
-case, and a read request for a line that the directory thinks the device
+A second response to one snoop is an error event, and the entry keeps
+waiting for its data. A device may drop a clean line silently, so RspIHitI is
+accepted in every case, and a read request for a line that the directory thinks the device
 still holds clean is legal. Any other response is an error event, and the
 entry then completes as if RspIHitI had arrived. Data that arrives before
 its response is kept in the entry, and is an error if the response turns
@@ -407,7 +408,8 @@ Resets
 
 Each domain has its own reset, synchronized in its own domain by two flops
 that carry both the assertion and the release, so the internal reset is an
-ordinary synchronous signal. A reset must be held for at least 8 cycles of
+ordinary synchronous signal. With test_mode high the reset port drives the
+flops directly, for scan. A reset must be held for at least 8 cycles of
 its domain's clock. While a domain's internal reset is asserted, every clock
 gate of that domain is open.
 
@@ -458,7 +460,37 @@ FIFO two cycles after the cycle that raised it; counters follow one or two
 cycles after the events they count. The log takes one record a cycle, because its writes go ahead of readout. The FIFO
 therefore does not fill in practice. An event that loses in its cycle, or
 finds the log holding 128 records, is dropped and counted. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
-57:46, line address in 45:0), read out oldest first through the registers. The ID field holds the
+57:46, line address in 45:0), read out oldest first through the registers.
+
+.. list-table:: Event codes
+   :header-rows: 1
+
+   * - code
+     - event
+   * - 01h
+     - payload mismatch
+   * - 02h
+     - bogus data where good data was expected
+   * - 03h
+     - good data where bogus data was expected
+   * - 04h
+     - poisoned data
+   * - 05h
+     - unexpected response
+   * - 06h
+     - unexpected data
+   * - 07h
+     - stale UQID (no entry)
+   * - 08h
+     - unknown opcode
+   * - 09h
+     - address in no enabled region
+   * - 0Ah
+     - directory parity error
+   * - 0Bh
+     - entry timeout
+   * - 0Ch
+     - directory state that the rules do not allow The ID field holds the
 transaction's CQID or BITag for pipeline events (0 for an agent's), and the
 entry's UQID for pending-table events, the timeout included. Events from different channels may be logged in either order.
 

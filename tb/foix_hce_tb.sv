@@ -814,9 +814,14 @@ module foix_hce_tb;
       "errors": run_errors();
       "agents": run_agents();
       "victims": run_victims();
-      "replay": run_replay();
+      "replay": begin
+        run_replay();
+        core_reset(12);
+        run_table();
+      end
       "races": run_races();
       "random": run_random();
+      "table": run_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1034,6 +1039,21 @@ module foix_hce_tb;
     repeat (400) @(negedge core_clk);
     stop_traffic();
     u_device.wait_idle(8000, "traffic around the management reset");
+    final_checks(1);
+
+    // Under test_mode the reset port reaches the flops past the
+    // synchronizer, so the internal reset falls two cycles earlier than in
+    // functional use, and the sweep window moves with it.
+    test_mode = 1;
+    core_reset(12);
+    release_edge = release_edge - 2;
+    count_origin = release_edge;
+    wait_sweep();
+    configure_standard(0, 0);
+    device_op(D2H_RDOWN, exact_line(3));
+    bisnp_op(BISNP_CUR, exact_line(3));
+    test_mode = 0;
+    device_op(D2H_RDSHARED, exact_line(3));
     final_checks(1);
   endtask
 
@@ -1671,6 +1691,336 @@ module foix_hce_tb;
     for (int c = 0; c < 4; c++) u_device.ready_pct[c] = 100;
     repeat (50) @(negedge core_clk);
     final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // table: every pending entry in use at once and held past the timeout,
+  // in four rounds; agent registers read back under a stalled answer
+  // stream; and a miss that must see the write of another way of its set
+  // from four cycles before (the S3 merge of the history register). The
+  // replay run goes on with it after a core reset.
+  localparam line_t OFFSET_HIGH = 46'h3FFF_FFFF_F000;
+
+  task automatic check_agent_registers(int agent, line_t offset, int stride, int count, int read_weight,
+                                       int own_weight, int evict_weight, int lfsr_seed, int region);
+    logic [11:0] base;
+    base = 12'h200 + 12'(agent * 64);
+    u_mgmt.read_expect(base, offset[31:0]);
+    u_mgmt.read_expect(base + 4, {18'b0, offset[45:32]}, 32'h0000_3FFF);
+    u_mgmt.read_expect(base + 8, 32'(stride & 16'hFFFF), 32'h0000_FFFF);
+    u_mgmt.read_expect(base + 12, 32'(count & 16'hFFFF), 32'h0000_FFFF);
+    u_mgmt.read_expect(base + 16, {20'b0, 4'(evict_weight), 4'(own_weight), 4'(read_weight)}, 32'h0000_0FFF);
+    u_mgmt.read_expect(base + 20, {13'b0, 3'(region), 16'(lfsr_seed)}, 32'h0007_FFFF);
+  endtask
+
+  // The three requests go back to back, so the miss reaches S3 while the
+  // eviction's write is in the history register.
+  task automatic table_history();
+    line_t ways [5];
+    line_t other;
+    for (int w = 0; w < 4; w++) begin
+      for (int t = 0; t < 5; t++) ways[t] = DEVICE_BASE | line_t'(130 + w) | (line_t'(t) << 9);
+      other = DEVICE_BASE | line_t'(140 + w);
+      for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, ways[t]);
+
+      // way w becomes unheld, so the miss takes it without a snoop
+      void'(u_device.issue(D2H_CLEANEVICTNODATA, ways[w]));
+      void'(u_device.issue(D2H_RDSHARED, other));
+      void'(u_device.issue(D2H_RDSHARED, ways[4]));
+      u_device.wait_idle(2000, "miss behind an eviction in its set");
+      if (u_device.model.tracked(ways[w])) fail("bench: the model kept the unheld line");
+      device_op(D2H_RDCURR, ways[w]);
+    end
+  endtask
+
+  // Round 0 mixes every kind of entry; round 1 is 40 write pulls, each
+  // sent after the GO of the one before; rounds 2 and 3 are agents' snoops
+  // whose answers are altered, with the two agents' roles swapped.
+  task automatic table_round(int round);
+    agent_outcome_t outcome;
+    logic [63:0] records [$];
+    logic [31:0] data;
+    line_t read_lines [$];
+    line_t own_lines [$];
+    line_t pull_lines [$];
+    line_t bogus_lines [$];
+    line_t victim_sets [$];
+    line_t bisnp_lines [2];
+    int bisnp_tags [2][$];
+    line_t extra;
+    line_t entry_line [ENTRIES];
+    int timeouts [ENTRIES];
+    bit altered [ENTRIES];
+    int read_agent;
+    int own_agent;
+    int read_stride;
+    int own_stride;
+    int own_offset;
+    int seq;
+    int waited;
+    int alterations;
+    int unexpected;
+    longint release_at;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    u_mgmt.write(REG_TIMEOUT, 32'd200);
+    read_agent = round == 3 ? 1 : 0;
+    own_agent = 1 - read_agent;
+
+    // agents' lines each in a set of their own, pulls and bogus pulls in
+    // tag 2, victim sets in tags 0 to 4
+    case (round)
+      0: begin
+        read_stride = 3;
+        own_stride = 7;
+        own_offset = 48;
+        for (int i = 0; i < 10; i++) begin
+          read_lines.push_back(DEVICE_BASE | line_t'(16 + 3 * i));
+          own_lines.push_back(DEVICE_BASE | line_t'(48 + 7 * i));
+          pull_lines.push_back(DEVICE_BASE | line_t'(144 + 5 * i) | 46'h400);
+        end
+        for (int i = 0; i < 4; i++) bogus_lines.push_back(DEVICE_BASE | line_t'(146 + 5 * i) | 46'h400);
+        for (int v = 0; v < 6; v++) begin
+          for (int t = 0; t < 5; t++) victim_sets.push_back(DEVICE_BASE | line_t'(200 + 5 * v) | (line_t'(t) << 9));
+        end
+        bisnp_lines[0] = read_lines[0];
+        bisnp_lines[1] = own_lines[0];
+      end
+      1: begin
+        for (int i = 0; i < ENTRIES; i++) pull_lines.push_back(DEVICE_BASE | line_t'(16 + 5 * i + ((i >> 1) & 1)) | 46'h400);
+        bisnp_lines[0] = pull_lines[1];
+        bisnp_lines[1] = pull_lines[2];
+      end
+      default: begin
+        read_stride = 4;
+        own_stride = 5;
+        own_offset = 100;
+        for (int i = 0; i < 20; i++) begin
+          read_lines.push_back(DEVICE_BASE | line_t'(16 + 4 * i));
+          own_lines.push_back(DEVICE_BASE | line_t'(100 + 5 * i));
+        end
+        bisnp_lines[0] = read_lines[0];
+        bisnp_lines[1] = own_lines[0];
+      end
+    endcase
+    extra = DEVICE_BASE | line_t'(250) | 46'h600;
+
+    // the device takes them: E, many of them dirty, or S
+    foreach (read_lines[i]) void'(u_device.issue(D2H_RDOWN, read_lines[i]));
+    foreach (own_lines[i]) void'(u_device.issue((round >= 2 || i % 2 == 1) ? D2H_RDSHARED : D2H_RDOWN, own_lines[i]));
+    foreach (pull_lines[i]) void'(u_device.issue(D2H_RDOWN, pull_lines[i]));
+    foreach (bogus_lines[i]) void'(u_device.issue(D2H_RDSHARED, bogus_lines[i]));
+    foreach (victim_sets[i]) if (i % 5 != 4) void'(u_device.issue(D2H_RDOWN, victim_sets[i]));
+    void'(u_device.issue(D2H_RDOWN, extra));
+    u_device.wait_idle(4000, "table set-up");
+    foreach (read_lines[i]) if (round != 0 || i % 2 == 0) u_device.dlines[read_lines[i]].dirty = 1;
+    foreach (own_lines[i]) if (round == 0 && i % 4 == 0) u_device.dlines[own_lines[i]].dirty = 1;
+    foreach (victim_sets[i]) if (i % 5 != 4 && (i / 5 + i % 5) % 2 == 0) u_device.dlines[victim_sets[i]].dirty = 1;
+
+    // the exchanges, with no answer until every entry is open
+    u_device.hold_snoops = 1;
+    u_device.hold_pulls = 1;
+    if (read_lines.size() != 0) begin
+      set_agent(read_agent, 0, OFFSET_HIGH | line_t'(16), read_stride, read_lines.size(), 1, 0, 0, 16'h0101);
+      set_agent(own_agent, 0, OFFSET_HIGH | line_t'(own_offset), own_stride, own_lines.size(), 0, 1, 0, 16'h0202);
+    end
+    foreach (read_lines[i]) begin
+      outcome = u_device.model.agent_request(read_agent, AGENT_READ, read_lines[i], u_device.line_dirty(read_lines[i]));
+      if (!outcome.snoop) fail("bench: the model predicts no SnpData");
+      u_device.expected_snoops.push_back(read_lines[i]);
+      u_device.expected_snoop_ops.push_back(SNP_DATA);
+    end
+    foreach (own_lines[i]) begin
+      outcome = u_device.model.agent_request(own_agent, AGENT_RDOWN, own_lines[i], u_device.line_dirty(own_lines[i]));
+      if (!outcome.snoop) fail("bench: the model predicts no SnpInv");
+      u_device.expected_snoops.push_back(own_lines[i]);
+      u_device.expected_snoop_ops.push_back(SNP_INV);
+    end
+    if (round == 1) begin
+      // one pull at a time, so that each entry is the lowest free one in a
+      // cycle with no allocation
+      foreach (pull_lines[i]) begin
+        int pulls_before;
+        pulls_before = u_device.pulls_seen;
+        void'(u_device.issue(D2H_DIRTYEVICT, pull_lines[i]));
+        waited = 0;
+        while (u_device.pulls_seen == pulls_before && waited < 200) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (waited >= 200) fail($sformatf("no pull for DirtyEvict %0d of %0d with entries free", i, ENTRIES));
+      end
+    end else begin
+      foreach (pull_lines[i]) void'(u_device.issue(D2H_DIRTYEVICT, pull_lines[i]));
+    end
+    foreach (bogus_lines[i]) void'(u_device.issue(D2H_DIRTYEVICT, bogus_lines[i]));
+    foreach (victim_sets[i]) if (i % 5 == 4) void'(u_device.issue(D2H_RDSHARED, victim_sets[i]));
+    if (read_lines.size() != 0) enable_agents(4'h3);
+    waited = 0;
+    while (u_device.uqids_open < ENTRIES && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_device.uqids_open != ENTRIES) fail($sformatf("%0d of %0d entries open", u_device.uqids_open, ENTRIES));
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_line[e] = u_device.uqids[e].addr;
+      timeouts[e] = 0;
+      altered[e] = 0;
+      if (!u_device.uqids[e].busy) fail($sformatf("UQID %0d is not in use with every entry open", e));
+    end
+
+    // With no entry free, one more pull is held, and BISnps on two lines
+    // with entries wait for them.
+    u_device.record_edges = 1;
+    seq = u_device.issue(D2H_DIRTYEVICT, extra);
+    u_device.birsp_log.delete();
+    u_device.log_birsp = 1;
+    for (int i = 0; i < 7; i++) begin
+      u_device.issue_bisnp(BISNP_CUR, bisnp_lines[i % 2]);
+      bisnp_tags[i % 2].push_back(u_device.last_bitag);
+    end
+    repeat (300) @(negedge core_clk);
+    if (u_device.go_edge_of.exists(seq)) fail("a pull went out while every entry was in use");
+    if (u_device.birsp_log.size() != 0) fail("a BISnp was answered while its line had an entry open");
+
+    // Release every answer. A RspSFwdM answer may get a second response
+    // between its response and its data, and a SnpInv answered RspIHitSE
+    // by a device in S may be changed to RspSHitSE; each of these logs an
+    // unexpected response. Round 0 alters one of each, rounds 2 and 3 all.
+    alterations = 0;
+    u_device.release_snoops(0);
+    release_at = u_device.edge_count + 1;
+    for (int e = 0; e < ENTRIES && round != 1; e++) begin
+      if (round == 0 && alterations >= 2) break;
+      if (u_device.held_answer(12'(e)) == RSP_SFWDM && (round != 0 || alterations == 0)) begin
+        u_device.retime_answer(12'(e), '0, release_at, release_at + 150);
+        u_device.send_response_at(RSP_IHITI, 12'(e), release_at + 1);
+        altered[e] = 1;
+        alterations++;
+      end else if (u_device.held_answer(12'(e)) == RSP_IHITSE && u_device.model.device_state(entry_line[e]) == MESI_I &&
+                   u_device.model.agent_state(entry_line[e], own_agent) == MESI_M && (round != 0 || alterations == 1)) begin
+        u_device.retime_answer(12'(e), RSP_SHITSE, release_at, release_at);
+        altered[e] = 1;
+        alterations++;
+      end
+    end
+    if (alterations != (round == 0 ? 2 : round == 1 ? 0 : ENTRIES)) fail($sformatf("bench: %0d answers altered", alterations));
+    expected_errors += alterations;
+    u_device.wait_idle(4000, "every entry in use");
+    u_device.record_edges = 0;
+    u_device.log_birsp = 0;
+    if (read_lines.size() != 0) begin
+      wait_agents_done(4'h3, 100);
+      enable_agents(4'h0);
+    end
+
+    // held BISnps on one line are answered in the order they came
+    for (int l = 0; l < 2; l++) begin
+      int last_position;
+      last_position = -1;
+      foreach (bisnp_tags[l][k]) begin
+        int position;
+        position = -1;
+        foreach (u_device.birsp_log[p]) if (u_device.birsp_log[p] == bisnp_tags[l][k]) position = p;
+        if (position <= last_position) begin
+          fail($sformatf("BISnp %0d of %0d on line %012h (BITag %03h) answered out of order", k, bisnp_tags[l].size(),
+                         bisnp_lines[l], bisnp_tags[l][k]));
+        end
+        last_position = position;
+      end
+    end
+
+    // one timeout record per entry, with its UQID and line, and one
+    // unexpected-response record per altered answer
+    read_counter(COUNT_LATENCY, data);
+    if (data < 32'd300) fail($sformatf("COUNTER 11 (longest round trip) = %0d, below the 300-cycle hold", data));
+    read_log(records);
+    unexpected = 0;
+    foreach (records[i]) begin
+      int id;
+      id = int'(records[i][57:46]);
+      if (records[i][63:58] == EV_TIMEOUT && id < ENTRIES) begin
+        timeouts[id]++;
+        if (records[i][45:0] != entry_line[id]) begin
+          fail($sformatf("timeout record %s, expected line %012h", record_text(records[i]), entry_line[id]));
+        end
+      end else if (records[i][63:58] == EV_RSP_UNEXPECTED && id < ENTRIES && altered[id] && records[i][45:0] == entry_line[id]) begin
+        altered[id] = 0;
+        unexpected++;
+      end else begin
+        fail($sformatf("unexpected record: %s", record_text(records[i])));
+      end
+    end
+    if (unexpected != alterations) fail($sformatf("%0d unexpected-response records, expected %0d", unexpected, alterations));
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (timeouts[e] != 1) fail($sformatf("%0d timeout records for entry %0d, expected 1", timeouts[e], e));
+    end
+    expected_soft = ENTRIES;
+
+    // what the exchanges left: versions by RdCurr, agents by BISnpCur, and
+    // the device's state by the snoops of agent 2 taking every line of the
+    // tag
+    foreach (read_lines[i]) begin
+      void'(u_device.issue(D2H_RDCURR, read_lines[i]));
+      u_device.issue_bisnp(BISNP_CUR, read_lines[i]);
+    end
+    foreach (own_lines[i]) begin
+      void'(u_device.issue(D2H_RDCURR, own_lines[i]));
+      u_device.issue_bisnp(BISNP_CUR, own_lines[i]);
+    end
+    foreach (pull_lines[i]) void'(u_device.issue(D2H_RDCURR, pull_lines[i]));
+    foreach (bogus_lines[i]) void'(u_device.issue(D2H_RDCURR, bogus_lines[i]));
+    foreach (victim_sets[i]) void'(u_device.issue(D2H_RDCURR, victim_sets[i]));
+    void'(u_device.issue(D2H_RDCURR, extra));
+    u_device.wait_idle(4000, "table read-back");
+    set_agent(2, 0, OFFSET_HIGH | line_t'(round == 1 ? 46'h410 : 46'h10), 1, 240, 0, 1, 0, 16'h0303);
+    for (int i = 0; i < 240; i++) begin
+      line_t line;
+      line = DEVICE_BASE | line_t'(16 + i) | (round == 1 ? 46'h400 : 46'h0);
+      outcome = u_device.model.agent_request(2, AGENT_RDOWN, line, 0);
+      if (outcome.victim) begin
+        u_device.expected_snoops.push_back(outcome.victim_addr);
+        u_device.expected_snoop_ops.push_back(SNP_INV);
+      end
+      if (outcome.snoop) begin
+        u_device.expected_snoops.push_back(line);
+        u_device.expected_snoop_ops.push_back(SNP_INV);
+      end
+    end
+    enable_agents(4'h4);
+    wait_agents_done(4'h4, 200);
+    u_device.wait_idle(4000, "agent 2 over the table's lines");
+    enable_agents(4'h0);
+    for (int i = 0; i < pull_lines.size(); i += 3) device_op(D2H_RDCURR, pull_lines[i]);
+    final_checks(1);
+  endtask
+
+  task automatic run_table();
+    wait_sweep();
+    configure_standard(0, 0);
+    table_history();
+
+    // every agent register reads back, with the answer stream stalled
+    u_mgmt.ready_pct = 40;
+    set_agent(0, 0, OFFSET_HIGH | line_t'(16), 3, 10, 1, 0, 0, 16'h0101);
+    set_agent(1, 0, OFFSET_HIGH | line_t'(48), 7, 10, 0, 1, 0, 16'h0202);
+    set_agent(2, 1, 46'h2AAA_5555_A5A5, 16'hC35A, 16'h5AC3, 9, 6, 3, 16'h9669);
+    set_agent(3, 2, 46'h1555_AAAA_5A5A, 16'h3CA5, 16'hA53C, 6, 9, 12, 16'h6996);
+    check_agent_registers(0, OFFSET_HIGH | line_t'(16), 3, 10, 1, 0, 0, 16'h0101, 0);
+    check_agent_registers(1, OFFSET_HIGH | line_t'(48), 7, 10, 0, 1, 0, 16'h0202, 0);
+    check_agent_registers(2, 46'h2AAA_5555_A5A5, 16'hC35A, 16'h5AC3, 9, 6, 3, 16'h9669, 1);
+    check_agent_registers(3, 46'h1555_AAAA_5A5A, 16'h3CA5, 16'hA53C, 6, 9, 12, 16'h6996, 2);
+    u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
+    mgmt_sync();
+    u_mgmt.ready_pct = 100;
+    final_checks(1);
+
+    // four rounds, each from a core reset
+    for (int round = 0; round < 4; round++) begin
+      core_reset(12);
+      table_round(round);
+    end
   endtask
 
 endmodule

@@ -181,6 +181,7 @@ module hce_device_model
   bit data_first;
   bit random_answers;
   bit hold_snoops;
+  bit hold_pulls;
   bit auto_pull;
   logic [4:0] answer_override;
   bit answer_override_valid;
@@ -226,6 +227,9 @@ module hce_device_model
   bit          log_snoops;
   logic [4:0]  last_answer [line_t];
   logic [3:0]  last_birsp;
+  int          last_bitag;
+  int          birsp_log [$];
+  bit          log_birsp;
   longint      done_log [$];
   bit          record_done;
   longint      last_data_edge;
@@ -370,6 +374,7 @@ module hce_device_model
     data_first = 0;
     random_answers = 0;
     hold_snoops = 0;
+    hold_pulls = 0;
     auto_pull = 1;
     answer_override = '0;
     answer_override_valid = 0;
@@ -384,6 +389,8 @@ module hce_device_model
     record_done = 0;
     last_data_edge = 0;
     last_birsp = '0;
+    last_bitag = 0;
+    log_birsp = 0;
     uqids_open = 0;
     for (int a = 0; a < 2; a++) begin
       agent_on[a] = 0;
@@ -586,7 +593,34 @@ module hce_device_model
       bisnps[bitag].wanted = wanted;
     end
     bisnp_outstanding++;
+    last_bitag = bitag;
     bisnp_q.push_back('{opcode: opcode, bitag: 12'(bitag), addr: addr});
+  endfunction
+
+  // A held answer to one UQID: its response goes out from edge rsp_due with
+  // a new opcode (0 keeps it), its data from edge data_due.
+  function automatic void retime_answer(logic [11:0] uqid, logic [4:0] opcode, longint rsp_due, longint data_due);
+    for (int i = 0; i < rsp_q.size(); i++) begin
+      if (rsp_q[i].uqid == uqid) begin
+        rsp_q[i].not_before = rsp_due;
+        if (opcode != 0) rsp_q[i].opcode = opcode;
+      end
+    end
+    for (int i = 0; i < data_q.size(); i++) begin
+      if (data_q[i].uqid == uqid) data_q[i].not_before = data_due;
+    end
+  endfunction
+
+  function automatic logic [4:0] held_answer(logic [11:0] uqid);
+    for (int i = 0; i < rsp_q.size(); i++) begin
+      if (rsp_q[i].uqid == uqid) return rsp_q[i].opcode;
+    end
+    return '0;
+  endfunction
+
+  // a second response to a UQID, after the first one
+  function automatic void send_response_at(logic [4:0] opcode, logic [11:0] uqid, longint due);
+    rsp_q.push_back('{opcode: opcode, uqid: uqid, not_before: due});
   endfunction
 
   // raw beats for error injection
@@ -775,9 +809,10 @@ module hce_device_model
     dlines[addr] = line;
   endfunction
 
-  // release held snoop answers
+  // release held snoop answers and pull data
   function automatic void release_snoops(int delay);
     hold_snoops = 0;
+    hold_pulls = 0;
     for (int i = 0; i < rsp_q.size(); i++) begin
       if (rsp_q[i].not_before == 64'h7FFF_FFFF_FFFF) rsp_q[i].not_before = edge_count + 1 + delay;
     end
@@ -867,7 +902,7 @@ module hce_device_model
         uqids[rspdata].parts = 1;
         if (auto_pull) begin
           data_q.push_back('{uqid: rspdata, bogus: bogus, poison: reqs[cqid].inject_poison, payload: payload,
-                             not_before: edge_count + 1 + pull_delay});
+                             not_before: hold_pulls ? 64'h7FFF_FFFF_FFFF : edge_count + 1 + pull_delay});
         end
         reqs[cqid].pull_sent = 1;
         line.state = MESI_I;
@@ -929,6 +964,7 @@ module hce_device_model
                           bisnps[bitag].addr, bitag, opcode, bisnps[bitag].wanted), bisnps[bitag].addr);
     end
     last_birsp = opcode;
+    if (log_birsp) birsp_log.push_back(int'(bitag));
     bisnps[bitag].busy = 0;
     bisnp_outstanding--;
   endfunction

@@ -48,6 +48,8 @@ module hce_mgmt_driver (
   logic [3:0]  last_status;
   logic [31:0] last_rdata;
   int          limit_cycles;
+  bit          out_stalled;
+  logic [32:0] out_stall_word;
 
   initial begin
     failures = 0;
@@ -61,6 +63,8 @@ module hce_mgmt_driver (
     last_status = '0;
     last_rdata = '0;
     limit_cycles = 600;
+    out_stalled = 0;
+    out_stall_word = '0;
     in_valid = 0;
     in_data = '0;
     in_last = 0;
@@ -107,6 +111,7 @@ module hce_mgmt_driver (
     answer_last_q.delete();
     sending = 0;
     in_valid = 0;
+    out_stalled = 0;
   endfunction
 
   function automatic bit quiet();
@@ -127,8 +132,14 @@ module hce_mgmt_driver (
       if (send_q.size() != 0) sending = 1;
     end
 
-    // answer words
+    // answer words; a word offered and not taken must stay as it was
+    if (active && !abort && out_stalled && (out_valid !== 1'b1 || {out_last, out_data} !== out_stall_word)) begin
+      fail($sformatf("answer word %08h changed to %08h (valid %b) while mgmt_out_ready was low", out_stall_word[31:0],
+                     out_data, out_valid));
+    end
     out_ready = (ready_pct >= 100) ? 1'b1 : ((random32() % 100) < ready_pct);
+    out_stalled = out_valid === 1'b1 && !out_ready;
+    out_stall_word = {out_last, out_data};
     if (active) begin
       if ($isunknown(out_valid)) fail("mgmt_out_valid is unknown");
       if (out_valid === 1'b1 && out_ready) begin

@@ -55,8 +55,8 @@ Findings of the first review
      - Gated branches saw no clock during reset and left reset unknown.
      - high
      - Reset forces every clock gate of its domain open.
-     - Icarus four-state run after reset; gate-level runs of the sign-off
-       command from random starts
+     - Icarus four-state run after reset (``make x-check``, passes); the
+       sign-off command's gate-level runs from random starts, not run yet
    * - R6
      - The management crossing returned stale data or hung after one
        domain's reset, and mgmt_in accepted packets during a core reset.
@@ -85,7 +85,8 @@ Findings of the first review
      - One gate per inbound channel enabled from the valid pin or the held
        valid; gated subtrees balanced; port registers within 60 ps of the
        mean.
-     - sign-off clocks check; own skew script; bench ``test=first_beat``
+     - bench ``test=first_beat`` (passes); the sign-off clocks check and an
+       own skew script, not run yet because no clock tree is built
    * - R10
      - A 125 x 165 um core was 58% full, not 54%.
      - high
@@ -98,7 +99,8 @@ Findings of the first review
      - medium
      - Agents, arbiter and S0 in the west column; S3, S4 and the pending
        table in the north band; halos of 2 um or less.
-     - placement density map and global-route congestion in runs/
+     - placement density map in runs/ (run 6); global-route congestion
+       not run yet
 
 Lesser observations
 -------------------

@@ -40,19 +40,19 @@ pins stand. The outline is fixed at RTL freeze by giving the flow
 
    * - item
      - first estimate (um2)
-     - current RTL (um2)
+     - RTL of run 6 (um2)
    * - eight fakeram_256x64 (16.72 x 42.0 um)
      - 5,618
      - 5,618
    * - one fakeram7_128x64 (16.72 x 21.6 um)
      - 361
      - 361
-   * - standard cells, 12,617 flops counted as SDFHx1
+   * - standard cells, 12,969 flops counted as SDFHx1
      - about 6,000
-     - 9,642
+     - 9,814
    * - core at 54%
      - about 22,200 (130.7 x 169.6 um)
-     - 28,812 (149.04 x 193.32 um)
+     - 29,345 (150.12 x 195.48 um)
 
 The synthesized logic came out half as large again as the first estimate,
 so the outline is larger than the 131 x 170 um first foreseen.

@@ -146,6 +146,7 @@ module foix_hce
   logic              data_bogus;
   logic              data_poison;
   logic              data_mismatch;
+  logic              data_waited;
 
   // agents to core
   logic [AGENTS-1:0] agent_valid;
@@ -224,7 +225,8 @@ module foix_hce
     .data_uqid        (data_uqid),
     .data_bogus       (data_bogus),
     .data_poison      (data_poison),
-    .data_mismatch    (data_mismatch)
+    .data_mismatch    (data_mismatch),
+    .data_waited      (data_waited)
   );
 
   // agents
@@ -435,6 +437,7 @@ module foix_hce
     .data_bogus          (data_bogus),
     .data_poison         (data_poison),
     .data_mismatch       (data_mismatch),
+    .data_waited         (data_waited),
     .pending_event_valid (pending_event_valid),
     .pending_event       (pending_event),
     .latency_valid       (latency_valid),

@@ -74,7 +74,8 @@ module hce_ingress
   output logic [ID_W-1:0]                  data_uqid,
   output logic                             data_bogus,
   output logic                             data_poison,
-  output logic                             data_mismatch
+  output logic                             data_mismatch,
+  output logic                             data_waited
 );
 
   // request channels: 0 device request, 1 BISnp
@@ -327,6 +328,7 @@ module hce_ingress
   logic stage2_poison;
   logic [PAYLOAD_W-1:0] stage2_payload;
   logic stage2_check;
+  logic stage2_waited;
   logic [PAYLOAD_W-1:0] expected_payload;
 
   hce_payload_gen u_payload_gen (
@@ -353,6 +355,7 @@ module hce_ingress
       stage2_poison <= stage1_poison;
       stage2_payload <= stage1_payload;
       stage2_check <= lookup_valid && !lookup_bogus && !stage1_bogus;
+      stage2_waited <= lookup_valid;
     end
   end
 
@@ -375,6 +378,7 @@ module hce_ingress
       data_bogus <= stage2_bogus;
       data_poison <= stage2_poison;
       data_mismatch <= stage2_check && payload_differs;
+      data_waited <= stage2_waited;
     end
   end
 

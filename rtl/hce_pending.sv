@@ -65,6 +65,7 @@ module hce_pending
   input  logic                        data_bogus,
   input  logic                        data_poison,
   input  logic                        data_mismatch,
+  input  logic                        data_waited,
 
   // statistics
   output logic                        pending_event_valid,
@@ -370,7 +371,9 @@ module hce_pending
 
   assign data_in_range = data_uqid < ID_W'(N);
   assign data_index = INDEX_W'(data_uqid);
-  assign data_known = data_in_range && valid[data_index];
+  // A beat whose entry began to wait for data after the beat's lookup was
+  // stale when it arrived, so it is neither checked nor taken.
+  assign data_known = data_in_range && valid[data_index] && !(waits_data[data_index] && !data_waited);
   assign data_expected = data_known && waits_data[data_index];
   assign data_stale = data_valid & ~data_known;
 

@@ -77,4 +77,17 @@ has reached. Area is the placed standard-cell area without fill.
      - 10,438
      - 57.0%
 
-Records: :doc:`placement_trials` (runs 1 to 5).
+   * - 6
+     - timing fixes, commit f867220
+     - detailed placement
+     - +12.9
+     - 0
+     - -12.0
+     - not routed
+     - not routed
+     - 72,972
+     - 10,624
+     - 56.6%
+
+Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6` (run 6). The
+layout picture of run 6 is ``run6_layout.png``.

@@ -6,17 +6,59 @@ agents generate traffic, the engine answers the device's CXL.cache requests
 and CXL.mem back-invalidate snoops, and every device response and 64-byte
 payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
-SRAM. The block is closed flat on ASAP7 at 800 MHz.
+SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-LAYOUT
+![Run 6 after detailed placement: bank rows of four 256x64 SRAMs in facing pairs, the event log at the south-west corner, and the cell density](runs/run6_layout.png)
+
+Not signed off. The design is placed, not yet routed: the clock tree,
+routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
-RESULTS
+Figures from commit f867220 (RTL) and run 6 of `runs/runs.rst` (placement).
+Placement figures use ideal clocks and placement parasitics, and the SRAMs'
+typical-only Liberty, so they are estimates until sign-off.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| lookup latency | at most 4 cycles | 4 | bench `test=workload` |
+| 1,000 bank-alternating transactions | at most 1,000 cycles | 1,000 | bench `test=workload` |
+| worst of same-bank, same-set, same-line, random streams | at most 2,000 cycles | 2,000 | bench `test=workload` |
+| DirtyEvicts of device-held lines in one bank (one per two cycles) | at most 2,000 cycles for 1,000 | 3,996 (open) | bench `test=workload` |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +12.9 ps after placement | run 6 |
+| hold at FF | slack of 0 or more | -12.0 ps, ideal clocks, no hold repair yet | run 6 |
+| SLVT share | at most 32% of cells | 4.5% | run 6 |
+| starting utilization | 54% | 54% (56.6% after placement) | run 6 |
+| outline | 1.3:1, taller than wide | 150.12 x 195.48 um core | run 6 |
+| withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% | sign-off `mutants` |
+| coverage | 90% lines and branches | 98.7%, 97.0% | sign-off `coverage` |
+| static IR drop | at most 3% per rail | not measured (not routed) | |
+| idle power | at most 15% of full load | not measured (not routed) | |
+| port registers within 60 ps of mean clock arrival | | not measured (no clock tree) | |
 
 ## Status
 
-STATUS
+Closed: the specification and review table, both Murphi models (`make
+model`, no error), the full RTL, the testbench with its three figures on the
+goals, mutants and coverage above the bars, constraints for the `func` and
+`shift` modes, and the flow through detailed placement on the designed
+floorplan with eight scan chains stitched by placement, with setup met at
+the slow corner.
+
+Open, each listed in `signoff/pending`:
+
+- A stream of DirtyEvicts in one bank takes four cycles each, because an
+  eviction takes a request pass and a retirement pass.
+- No bench case yet drives a stale D2H data beat into the three cycles
+  before its UQID's entry starts to wait for data; the RTL logs such a beat
+  as stale since the last commit, unchecked by a test.
+- The placed design has about 73,000 instances against the plan's estimate
+  of 50,000. The pending-line table is about twice its planned size, and 40
+  entries are needed for one transaction a cycle on a victim-heavy stream.
+- The clock tree, routing, GDS, hand-off views and the full sign-off run
+  are not written yet, so `make signoff` stops at the missing routed
+  database.
 
 ## Building
 

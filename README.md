@@ -15,7 +15,9 @@ routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
-Figures from commit f867220 (RTL) and run 6 of `runs/runs.rst` (placement).
+Bench, mutant and coverage figures come from the RTL of commit 425ec4d, and
+placement figures from run 6 of `runs/runs.rst`, on the RTL of commit
+f867220 (the later commit changes one D2H data check).
 Placement figures use ideal clocks and placement parasitics, and the SRAMs'
 typical-only Liberty, so they are estimates until sign-off.
 

@@ -71,6 +71,9 @@ Open, each listed in `signoff/pending`:
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, into `build/flow/` |
 | `make ci-flow` | the flow through global placement with its constraint and floorplan checks |
 | `make check-floorplan`, `make check-withdrawn` | the placed design against the floorplan and scan targets; no netlist names the withdrawn SRAM |
+| `make x-check` | four-state run in Icarus: no control output unknown after reset |
+| `make scan-shift` | shifts a pattern through all eight chains of the placed netlist (about 17 minutes) |
+| `make picture` | the layout picture of the placed design |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the own scripts |
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,

@@ -179,14 +179,14 @@ less 5 and less *w*.
 
 The phase is 0 in the first cycle in which the internal core reset is low
 and toggles every cycle. With core_rst_n first sampled high at edge *r*,
-that is the cycle after edge *r* + 1, so the phase in the cycle after edge
-*n* is (*n* - *r* - 1) mod 2. A bank-*b* transaction can be in S0 only in a
+that is the cycle after edge *r* + 2, so the phase in the cycle after edge
+*n* is (*n* - *r* - 2) mod 2. A bank-*b* transaction can be in S0 only in a
 cycle whose phase is not *b*.
 
 After the release, the sweep takes 256 cycles, and every link ready stays
 low until it is done. Every link ready is low in each cycle in which the
 internal core reset is high. With core_rst_n first sampled low at edge *e*,
-that is from the cycle after edge *e* + 1.
+that is from the cycle after edge *e* + 2.
 
 Management packets
 ------------------

@@ -403,12 +403,22 @@ entry expects. Poisoned data, bogus data that was not expected, data
 without bogus where bogus was expected, and data for a UQID that has no
 entry waiting for data are each logged and counted as errors.
 
+A data beat is judged against the table as it stands in the cycle after the
+port takes it, when its lookup is made. A beat whose UQID has no entry
+then, or whose entry starts to wait for data only in a later cycle, is
+stale: it is logged 07h with line address 0, counted and dropped, even if an
+entry for that UQID begins to wait in the next few cycles. A beat whose
+entry exists but does not wait for data is logged 06h and dropped.
+
 Resets
 ------
 
 Each domain has its own reset, synchronized in its own domain by two flops
-that carry both the assertion and the release, so the internal reset is an
-ordinary synchronous signal. With test_mode high the reset port drives the
+that carry both the assertion and the release. A third flop gives the
+internal reset, so it is an ordinary synchronous signal and follows the pin
+three clock edges late. The output of the second flop serves as the reset of
+the next cycle for the link readies, which must already be low in the first
+cycle of a core reset. With test_mode high the reset port drives the
 flops directly, for scan. A reset must be held for at least 8 cycles of
 its domain's clock. While a domain's internal reset is asserted, every clock
 gate of that domain is open.

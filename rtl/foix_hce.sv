@@ -472,6 +472,7 @@ module foix_hce
     .clk              (core_clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .stage4_valid     (s4_valid),
     .h2d_req_push     (h2d_req_push),
     .h2d_req_msg      (h2d_req_msg),
     .h2d_rsp_push     (h2d_rsp_push),

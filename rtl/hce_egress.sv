@@ -10,6 +10,9 @@ module hce_egress
   input  logic                 rst,
   input  logic                 scan_en,
 
+  // S4 holds a transaction, so a push may come this cycle
+  input  logic                 stage4_valid,
+
   // pushes from S4
   input  logic                 h2d_req_push,
   input  h2d_req_t             h2d_req_msg,
@@ -89,7 +92,9 @@ module hce_egress
   logic gclk;
   logic active;
 
-  assign active = rst || (|push) || (|head_valid) || (|loaded);
+  // The gate opens on S4's registered valid rather than on the pushes, whose
+  // decision logic fills the cycle and leaves no time before the gate's edge.
+  assign active = rst || stage4_valid || (|head_valid) || (|loaded);
 
   hce_clock_gate u_gate (
     .clk         (clk),

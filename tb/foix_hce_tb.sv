@@ -9,6 +9,11 @@ module foix_hce_tb;
   localparam int ENTRIES = 40;
   localparam int SWEEP_CYCLES = 256;
 
+  // The internal core reset follows core_rst_n three edges late, so it is
+  // low from the cycle after edge r + 2, r being the first edge that samples
+  // the pin high, and the bank phase is 0 in that cycle.
+  localparam int RELEASE_EDGES = 2;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -357,6 +362,12 @@ module foix_hce_tb;
     while (u_mgmt.words_taken == taken_before || u_mgmt.sending || u_mgmt.send_q.size() != 0) @(negedge mgmt_clk);
   endtask
 
+  // bank-phase wait of an uncontended request taken at edge taken, whose S0
+  // is the cycle after edge taken + 2
+  function automatic int phase_wait(longint taken, int bank);
+    return ((taken + 2 - release_edge - RELEASE_EDGES) % 2 == bank) ? 1 : 0;
+  endfunction
+
   task automatic wait_sweep();
     while (u_device.edge_count + 1 <= release_edge + SWEEP_CYCLES) @(negedge core_clk);
     repeat (4) @(negedge core_clk);
@@ -675,7 +686,7 @@ module foix_hce_tb;
       taken = u_device.taken_edge_of[seq];
       go = u_device.go_edge_of[seq];
       bank = int'(addr[0]);
-      w = (((taken + 1 - release_edge) % 2) == bank) ? 1 : 0;
+      w = phase_wait(taken, bank);
       lookup = int'(go - taken) - 5 - w;
       $display("lookup: line %012h bank %0d taken %0d GO %0d w %0d lookup %0d", addr, bank, taken, go, w, lookup);
       if (lookup > worst) worst = lookup;
@@ -816,6 +827,8 @@ module foix_hce_tb;
       "victims": run_victims();
       "replay": begin
         run_replay();
+        core_reset(12);
+        run_timeout();
         core_reset(12);
         run_table();
       end
@@ -1042,11 +1055,11 @@ module foix_hce_tb;
     final_checks(1);
 
     // Under test_mode the reset port reaches the flops past the
-    // synchronizer, so the internal reset falls two cycles earlier than in
-    // functional use, and the sweep window moves with it.
+    // synchronizer, so the internal reset falls in the cycle after edge
+    // r - 1, and the sweep window moves with it.
     test_mode = 1;
     core_reset(12);
-    release_edge = release_edge - 2;
+    release_edge = release_edge - 1 - RELEASE_EDGES;
     count_origin = release_edge;
     wait_sweep();
     configure_standard(0, 0);
@@ -1540,6 +1553,100 @@ module foix_hce_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // timeout: a write pull whose data comes late, against limits around its
+  // entry's life (COUNTER 11). An entry that never gets older than the limit,
+  // or any entry under limit 0, logs nothing. One that outlives the limit by
+  // more than the scan's ENTRIES + 2 cycles logs exactly one timeout with
+  // its UQID and line, and stays valid.
+  task automatic timeout_trial(line_t line, int limit, int pull_delay, output int life);
+    logic [63:0] records [$];
+    logic [31:0] data;
+    int timeouts;
+
+    device_op(D2H_RDOWN, line);
+    u_mgmt.write(REG_TIMEOUT, 32'(limit));
+    clear_counters();
+    u_device.pull_delay = pull_delay;
+    device_op(D2H_DIRTYEVICT, line);
+    u_device.pull_delay = 0;
+    repeat (ENTRIES + 20) @(negedge core_clk);
+
+    read_counter(COUNT_LATENCY, data);
+    life = int'(data);
+    read_log(records);
+    timeouts = 0;
+    foreach (records[i]) begin
+      if (records[i][63:58] == EV_TIMEOUT && records[i][57:46] == 12'(u_device.last_pull_uqid) &&
+          records[i][45:0] == line) begin
+        timeouts++;
+      end else begin
+        fail($sformatf("timeout, limit %0d: unexpected record %s for the pull with UQID %0d on line %012h", limit,
+                       record_text(records[i]), u_device.last_pull_uqid, line));
+      end
+    end
+    $display("timeout: limit %0d, entry life %0d cycles, %0d timeout records", limit, life, timeouts);
+    if ((limit == 0 || life <= limit) && timeouts != 0) begin
+      fail($sformatf("timeout: an entry of %0d cycles under limit %0d logged %0d timeouts", life, limit, timeouts));
+    end
+    if (limit != 0 && life >= limit + ENTRIES + 5 && timeouts != 1) begin
+      fail($sformatf("timeout: an entry of %0d cycles under limit %0d logged %0d timeouts, expected 1", life, limit,
+                     timeouts));
+    end
+    if (timeouts > 1) fail($sformatf("timeout: %0d timeout records for one entry", timeouts));
+    read_counter(COUNT_ERRORS, data);
+    if (data != 32'(timeouts)) fail($sformatf("timeout: COUNTER 8 = %0d after %0d timeout events", data, timeouts));
+  endtask
+
+  task automatic run_timeout();
+    logic [63:0] records [$];
+    logic [31:0] data;
+    int life;
+    int base_life;
+    int limits [$];
+    line_t line;
+    int uqid;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
+
+    // limit 0, then limits from above the entry's life to well below it
+    timeout_trial(exact_line(60), 0, 100, base_life);
+    limits = '{base_life + 2, base_life, base_life - 1, base_life - 20, base_life - ENTRIES - 5,
+               base_life - ENTRIES - 20, 1};
+    foreach (limits[i]) timeout_trial(exact_line(61 + i), limits[i], 100, life);
+
+    // A pull held far past the limit: one event only, and the entry keeps
+    // its line until the data arrives.
+    line = exact_line(80);
+    device_op(D2H_RDOWN, line);
+    u_mgmt.write(REG_TIMEOUT, 32'd40);
+    clear_counters();
+    u_device.hold_pulls = 1;
+    void'(u_device.issue(D2H_DIRTYEVICT, line));
+    u_device.wait_requests(2000, "held pull");
+    uqid = u_device.last_pull_uqid;
+    void'(u_device.issue(D2H_RDCURR, line));
+    for (int pass = 0; pass < 3; pass++) begin
+      repeat (5 * ENTRIES) @(negedge core_clk);
+      if (u_device.req_outstanding != 1) fail("timeout: a RdCurr passed the timed-out entry of its line");
+      read_log(records);
+      if (pass == 0 && (records.size() != 1 || records[0][63:58] != EV_TIMEOUT || records[0][57:46] != 12'(uqid) ||
+                        records[0][45:0] != line)) begin
+        fail($sformatf("timeout: %0d records for a pull held past the limit, expected one timeout for UQID %0d", records.size(),
+                       uqid));
+        foreach (records[i]) $display("  record %0d: %s", i, record_text(records[i]));
+      end
+      if (pass != 0 && records.size() != 0) fail($sformatf("timeout: a second record %s", record_text(records[0])));
+    end
+    u_device.release_snoops(0);
+    u_device.wait_idle(2000, "held pull released");
+    repeat (20) @(negedge core_clk);
+    expected_errors = 1;
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
   // races: the message-model counterexamples, and agents enabled with a
   // device request in the first cycle after a core reset
   task automatic run_races();
@@ -1655,6 +1762,110 @@ module foix_hce_tb;
     expected_errors = 0;
     expected_soft = 1;
     final_checks(0);
+
+    core_reset(12);
+    race_stale_data();
+  endtask
+
+  // A stale data beat for the UQID of a pull that is about to be allocated.
+  // With one entry free the pull must take it, so its UQID is known before
+  // the DirtyEvict is sent. An uncontended request taken at edge k reaches
+  // S4 after edge k + 6 + w, its allocation is registered at k + 7 + w and
+  // written into the table a cycle later, so a beat taken at k + 2 + w to
+  // k + 7 + w finds no entry waiting for data. It must be logged as stale
+  // and dropped, the entry must keep its line until the pull's own data
+  // arrives, and that data must complete it without an error.
+  task automatic race_stale_data();
+    logic [63:0] records [$];
+    logic [31:0] data;
+    line_t line;
+    int free_uqid;
+    int trials;
+    int seq;
+    int bank;
+    int w;
+    int version;
+    longint start;
+    longint taken;
+    longint due;
+
+    wait_sweep();
+    configure_standard(0, 0);
+
+    // 39 pulls held open, so one entry is left
+    for (int i = 0; i < ENTRIES - 1; i++) void'(u_device.issue(D2H_RDOWN, exact_line(100 + i)));
+    u_device.wait_requests(4000, "stale window: RdOwn fill");
+    u_device.hold_pulls = 1;
+    for (int i = 0; i < ENTRIES - 1; i++) void'(u_device.issue(D2H_DIRTYEVICT, exact_line(100 + i)));
+    u_device.wait_requests(4000, "stale window: held pulls");
+    free_uqid = -1;
+    for (int e = 0; e < ENTRIES; e++) if (!u_device.uqids[e].busy) free_uqid = e;
+    if (u_device.uqids_open != ENTRIES - 1 || free_uqid < 0) begin
+      fail($sformatf("stale window: %0d pulls held open, expected %0d", u_device.uqids_open, ENTRIES - 1));
+      return;
+    end
+
+    trials = 0;
+    u_device.record_edges = 1;
+    for (int offset = 2; offset <= 7; offset++) begin
+      line = exact_line(170 + offset);
+      void'(u_device.issue(D2H_RDOWN, line));
+      u_device.wait_requests(2000, "stale window: RdOwn");
+      repeat (20 + (offset / 2) % 2) @(negedge core_clk);
+      version = u_device.model.version(line);
+
+      // the DirtyEvict goes out at the next negedge and is taken at start + 1
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      start = u_device.edge_count;
+      bank = int'(line[0]);
+      w = phase_wait(start + 1, bank);
+      due = start + 1 + w + offset;
+      seq = u_device.issue(D2H_DIRTYEVICT, line);
+      u_device.send_data_at(12'(free_uqid), line_payload(line, 8'(version)), due);
+      u_device.wait_requests(2000, "stale window: DirtyEvict");
+      taken = u_device.taken_edge_of[seq];
+      $display("stale window: beat for UQID %0d at edge %0d, DirtyEvict taken at %0d (w %0d), GO_WritePull at %0d",
+               free_uqid, u_device.last_data_edge, taken, w, u_device.go_edge_of[seq]);
+      if (taken != start + 1 || u_device.last_data_edge != due || u_device.go_edge_of[seq] != taken + 9 + w) begin
+        fail($sformatf("stale window: beat at edge %0d and GO_WritePull at %0d for a DirtyEvict taken at %0d, expected %0d and %0d",
+                       u_device.last_data_edge, u_device.go_edge_of[seq], taken, due, start + 10 + w));
+      end
+      if (!u_device.uqids[free_uqid].busy || u_device.uqids[free_uqid].addr != line) begin
+        fail($sformatf("stale window: the pull for %012h did not take the free UQID %0d", line, free_uqid));
+      end
+      trials++;
+
+      // the entry still holds its line, and the beat is logged as stale
+      void'(u_device.issue(D2H_RDCURR, line));
+      repeat (120) @(negedge core_clk);
+      if (u_device.req_outstanding != 1) fail($sformatf("stale window, offset %0d: RdCurr answered before the pull's data", offset));
+      read_log(records);
+      if (records.size() != 1 || records[0][63:58] != EV_STALE_ID || records[0][57:46] != 12'(free_uqid)) begin
+        fail($sformatf("stale window, offset %0d: %0d log records, expected one stale record for UQID %0d", offset,
+                       records.size(), free_uqid));
+        foreach (records[i]) $display("  record %0d: %s", i, record_text(records[i]));
+      end
+      u_mgmt.read_expect(REG_COUNTER + 4 * COUNT_ERRORS, 32'(trials));
+      u_mgmt.read_expect(REG_COUNTER + 4 * COUNT_DROPPED, 32'h0);
+      mgmt_sync();
+
+      // the pull's own data completes the exchange, and the RdCurr follows
+      u_device.retime_answer(12'(free_uqid), '0, u_device.edge_count + 1, u_device.edge_count + 1);
+      u_device.wait_requests(2000, "stale window: RdCurr after the pull");
+      for (int i = 0; i < 200 && u_device.uqids[free_uqid].busy; i++) @(negedge core_clk);
+      repeat (20) @(negedge core_clk);
+      read_log(records);
+      if (records.size() != 0) begin
+        fail($sformatf("stale window, offset %0d: the pull's data logged %s", offset, record_text(records[0])));
+      end
+    end
+    u_device.record_edges = 0;
+
+    u_device.release_snoops(0);
+    u_device.wait_idle(4000, "stale window: held pulls released");
+    expected_errors = trials;
+    final_checks(1);
   endtask
 
   // --------------------------------------------------------------------

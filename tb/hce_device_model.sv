@@ -222,6 +222,7 @@ module hce_device_model
   longint      snoop_edge [$];
   longint      go_edge_log [$];
   int          pulls_seen;
+  int          last_pull_uqid;
   int          snoops_seen;
   bit          record_edges;
   bit          log_snoops;
@@ -401,6 +402,7 @@ module hce_device_model
     next_bitag = 0;
     issue_seq = 0;
     pulls_seen = 0;
+    last_pull_uqid = -1;
     snoops_seen = 0;
     record_edges = 0;
     log_snoops = 0;
@@ -630,6 +632,11 @@ module hce_device_model
 
   function automatic void send_data(logic [11:0] uqid, logic bogus, logic poison, logic [511:0] payload);
     data_q.push_back('{uqid: uqid, bogus: bogus, poison: poison, payload: payload, not_before: 0});
+  endfunction
+
+  // a raw beat offered first for the edge due
+  function automatic void send_data_at(logic [11:0] uqid, logic [511:0] payload, longint due);
+    data_q.push_back('{uqid: uqid, bogus: 0, poison: 0, payload: payload, not_before: due});
   endfunction
 
   function automatic bit idle();
@@ -882,6 +889,7 @@ module hce_device_model
       end
       H2D_GO_WRITEPULL: begin
         pulls_seen++;
+        last_pull_uqid = int'(rspdata);
         if (rspdata >= ENTRIES) fail_line($sformatf("pull UQID %03h is beyond the %0d entries", rspdata, ENTRIES), addr);
         if (uqids[rspdata].busy) begin
           fail_line($sformatf("pull UQID %03h for line %012h is still open for line %012h", rspdata, addr,

@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # the machine is shared, so the thread count is pinned
 override NUM_CORES := 4
+override ROUTE_CORES := 8
 OPENROAD ?= openroad
 
 BUILD := build/flow
@@ -18,13 +19,13 @@ ORFS_WORK := $(abspath $(BUILD)/orfs)
 
 MACROS := fakeram_256x64 fakeram7_128x64
 RTL := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS := constraints/foix_hce.sdc constraints/func.sdc constraints/shift.sdc
 
 # Cells left out of mapping and repair are the platform's list and DFFHQx4,
 # which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-withdrawn \
+.PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-withdrawn \
         model test signoff picture scan-shift x-check clean FORCE
 all: place
 
@@ -68,18 +69,18 @@ synth: $(RESULTS)/1_synth.v
 STAGE_ENV := PROJECT_DIR=$(CURDIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_SET=$(BUILD)/platform/macros.mk
 run_stage = mkdir -p $(LOGS) $(REPORTS) && \
-	env $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(LOGS)/$(2).log
+	env $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(or $(3),$(NUM_CORES)) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 VIEWS := flow/common.tcl $(BUILD)/platform/macros.mk
 COMMON := $(VIEWS) $(CONSTRAINTS)
 
-# stage(database, log, script, inputs): the database is rebuilt when the
-# stamp of its inputs changes, and the inputs are built first
+# stage(database, log, script, inputs, threads): the database is rebuilt
+# when the stamp of its inputs changes, and the inputs are built first
 define stage
 $(RESULTS)/$(2).stamp: $(4) FORCE
 	$$(call stamp,$(4))
 $(RESULTS)/$(1): $(RESULTS)/$(2).stamp
-	$$(call run_stage,$(3),$(2))
+	$$(call run_stage,$(3),$(2),$(5))
 endef
 
 $(eval $(call stage,2_floorplan.odb,2_floorplan,flow/floorplan.tcl,\
@@ -93,9 +94,28 @@ $(eval $(call stage,3_2_resize.odb,3_2_resize,flow/resize.tcl,\
 $(eval $(call stage,3_place.odb,3_3_detail_place,flow/detail_place.tcl,\
 	$(RESULTS)/3_2_resize.odb $(COMMON) flow/detail_place.tcl))
 
+$(eval $(call stage,4_cts.odb,4_cts,flow/cts.tcl,\
+	$(RESULTS)/3_place.odb $(COMMON) flow/cts.tcl,$(ROUTE_CORES)))
+$(eval $(call stage,5_1_grt.odb,5_1_grt,flow/global_route.tcl,\
+	$(RESULTS)/4_cts.odb $(COMMON) flow/global_route.tcl,$(ROUTE_CORES)))
+$(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\
+	$(RESULTS)/5_1_grt.odb $(COMMON) flow/detail_route.tcl,$(ROUTE_CORES)))
+$(eval $(call stage,6_final.odb,6_final,flow/final.tcl,\
+	$(RESULTS)/5_2_route.odb $(VIEWS) flow/final.tcl))
+
+# GDS, and the extracted timing of the final database
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/write_gds.sh
+	scripts/write_gds.sh $(RESULTS) $(BUILD)/objects $(BUILD)/platform/macros.mk 2>&1 | tee $(LOGS)/6_gds.log
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb flow/final_report.tcl $(CONSTRAINTS)
+	$(call run_stage,flow/final_report.tcl,6_final_report)
+
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 	scripts/check_no_withdrawn.sh $(RESULTS)/3_place.v
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef
+	scripts/check_no_withdrawn.sh $(RESULTS)/6_final.v
 
 # CI: through global placement, failing on constraint and floorplan faults
 ci-flow: $(RESULTS)/3_1_global_place.odb
@@ -116,9 +136,10 @@ picture: $(PICTURE_ODB)
 	env $(STAGE_ENV) PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(REPORTS)/layout.png \
 		xvfb-run -a $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
-# scan shift through every chain of the placed design
-scan-shift: $(RESULTS)/3_place.odb
-	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
+# scan shift through every chain, of the placed design by default
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+scan-shift: $(SCAN_ODB)
+	scripts/scan_shift.sh $(SCAN_ODB) $(RESULTS)/scan_chains.txt
 
 # four-state run: no control output unknown after reset
 x-check:

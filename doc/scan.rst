@@ -62,10 +62,17 @@ not exist before the stitch. We accept instead that chain 7 is short and
 that the longest chain is about 13% longer than with eight equal chains
 (1,631 flops against 1,445).
 
-The flops of a domain are sorted along a Hilbert curve laid over the die
-and cut into consecutive stretches, one per chain. A stretch of that curve
-is always a compact patch of the die, so neighbours in a chain are
-neighbours on the die, about 1.5 um apart on average.
+The flops of a domain are kept together by clock branch, where a branch is
+all the flops under one clock gate (or straight on the clock port). The
+branches follow each other in the order of their centres along a Hilbert
+curve laid over the die, the flops of a branch follow each other along the
+same curve, and the whole order is cut into consecutive stretches, one per
+chain. A shift path then nearly always joins two flops on the same gated
+subtree, whose clock arrivals lie close together after the clock tree.
+Sorting by location alone often joined flops of different branches, and the clock tree then left 2,456 shift paths short of hold
+at the fast corner where this order leaves 21, at the price of more scan
+wiring (73,000 um against 20,000 um over the eight chains, on the trial
+placement).
 
 SDFHx1 has only an inverted output (QN), so every flop inverts the bit it
 passes on. A chain of *n* flops therefore returns a bit shifted in *n*

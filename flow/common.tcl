@@ -56,3 +56,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # routing layers for signals and clocks
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Buffering a port's net can leave the port's name on the inner net, and a
+# netlist written from the database then reads that net as the port bit.
+# Each port's net takes the port's name again, and the inner net a new one.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename "${name}_inner"
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "name_port_nets: $renamed port nets renamed"
+}

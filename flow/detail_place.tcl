@@ -48,5 +48,6 @@ report_checks -corner slow -path_delay max -group_path_count 5 -format full_cloc
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold_fast.rpt
 report_design_area
 
+name_port_nets
 write_db $results/3_place.odb
 write_verilog $results/3_place.v

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, SRAM rows, pins by edge, taps and power grid
+# Floorplan: the frozen outline, SRAM rows, pins by edge, taps and power grid
 
 source $::env(PROJECT_DIR)/flow/common.tcl
 read_physical_views
@@ -11,10 +11,10 @@ set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
 # Core size
-# Standard cells count at their synthesized area with every flop as a scan
-# flop (SDFHx1), since the scan swap comes after the outline is fixed.
-set utilization 0.54
-set aspect 1.3
+# The outline was fixed at RTL freeze from that RTL's synthesized area at
+# 54% utilization, with every flop counted as a scan flop (SDFHx1), since
+# the scan swap comes after the floorplan. The area is still added up, so
+# the log shows how far later netlists stand from the frozen figure.
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
@@ -32,17 +32,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Rows are 0.27 um and sites 0.054 um; the outline is kept on a 1.08 um grid.
-set grid 1.08
-if {[info exists ::env(CORE_WIDTH)]} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
-} else {
-  set core_width [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
-  set core_height [expr {$grid * round($core_width * $aspect / $grid)}]
-}
+set core_width 150.12
+set core_height 195.48
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

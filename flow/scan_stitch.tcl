@@ -110,7 +110,10 @@ set die [$block getDieArea]
 set ::scan_origin [list [$die xMin] [$die yMin]]
 set ::scan_grid_step [expr {max([$die dx], [$die dy]) / 1024.0}]
 proc hilbert_index {inst} {
-  lassign [$inst getLocation] x y
+  return [hilbert_point {*}[$inst getLocation]]
+}
+
+proc hilbert_point {x y} {
   lassign $::scan_origin x0 y0
   set x [expr {min(1023, int(($x - $x0) / $::scan_grid_step))}]
   set y [expr {min(1023, int(($y - $y0) / $::scan_grid_step))}]
@@ -128,6 +131,22 @@ proc hilbert_index {inst} {
     }
   }
   return $index
+}
+
+# Nearest clock gate above a clock net, or the clock port
+proc clock_branch {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "scan_stitch: clock net [$net getName] has no driver"
+  }
+  if {[$driver getObjectType] == $::odb::dbBTermObj} {
+    return [$driver getName]
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    return [clock_branch [lindex [input_nets $inst] 0]]
+  }
+  return [$inst getName]
 }
 
 # scan enable on every scan flop and clock gate
@@ -193,12 +212,39 @@ for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spa
   dict incr share $longest
 }
 
+# Chain order: flops under one clock gate stay together, so that after the
+# clock tree most shift paths join flops on neighbouring leaves and need no
+# hold buffers. Branches follow each other by the Hilbert index of their
+# centre, and flops within a branch by their own.
 proc by_location {insts} {
-  set keyed {}
+  set branches [dict create]
   foreach inst $insts {
-    lappend keyed [list [hilbert_index $inst] $inst]
+    dict lappend branches [clock_branch [[clock_pin $inst] getNet]] $inst
   }
-  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set keyed {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set count [llength $members]
+    lappend keyed [list [hilbert_point [expr {$x / $count}] [expr {$y / $count}]] $members]
+  }
+  set order {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    set members {}
+    foreach inst [lindex $pair 1] {
+      lappend members [list [hilbert_index $inst] $inst]
+    }
+    foreach member [lsort -integer -index 0 $members] {
+      lappend order [lindex $member 1]
+    }
+  }
+  puts "scan_stitch: [dict size $branches] clock branches"
+  return $order
 }
 
 # Consecutive stretches of each domain's Hilbert order make its chains

@@ -1,0 +1,138 @@
+# Clock tree, then setup and hold repair against the built tree
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+read_db $results/3_place.odb
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, where
+# the tree is routed, and the builder then overbuffers.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder puts macro clock pins on a tree of their own, which
+# arrives well before the flops that launch the SRAM inputs. The pins are
+# taken off before the tree is built and hung on a leaf of the register
+# tree afterwards, so each SRAM is clocked with the flops around it.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend srams [list $inst [$net getName]]
+  $clock_pin disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# Each SRAM goes on the leaf net, below its original clock net, whose
+# driver lies closest to the SRAM's clock pin.
+proc clock_leaves {net} {
+  set leaves {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      set drives_register 0
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name] || [string match CLKBUF* $name]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        } else {
+          set drives_register 1
+        }
+      }
+      if {$drives_register} { lappend leaves $current }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach entry $srams {
+  lassign $entry inst net_name
+  set net [$block findNet $net_name]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best $net
+  set best_distance inf
+  foreach leaf [clock_leaves $net] {
+    set location [driver_location $leaf]
+    if {$location eq ""} continue
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect $best
+  puts [format "cts: %s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# The SDC is read again with the tree built, so that the clocks are
+# propagated and the port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $project/constraints/foix_hce.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+detailed_placement -max_displacement {500 300}
+estimate_parasitics -placement
+
+# Setup first, then hold with a margin for the gap between placement
+# estimates and extracted parasitics. The SRAM inputs need about 50 ps of
+# hold at both corners.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 72
+detailed_placement -max_displacement {500 300}
+check_placement -verbose
+estimate_parasitics -placement
+
+set summary [open $reports/4_cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s setup worst slack %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+  puts $summary [format "%s hold worst slack %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $summary
+puts [exec cat $reports/4_cts_summary.txt]
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/4_cts_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/4_cts_hold_fast.rpt
+report_design_area
+
+write_db $results/4_cts.odb

@@ -52,10 +52,10 @@ odb::dbDoubleProperty_create $block start_utilization $start_utilization
 # channel that holds its tag compares and read registers: way 0 and way 2 are
 # mirrored (MY) so their pins face east, ways 1 and 3 keep R0 with pins west.
 # The rows sit flush with the east edge of the core, bank 0 above the south
-# band and bank 1 on top of bank 0.
+# band and bank 1 just above bank 0.
 set channel 10.0
 set halo 2.0
-set south_band 30.24
+set south_band 29.16
 set ways {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -67,11 +67,16 @@ if {[llength $ways] != 8} {
   error "floorplan: expected 8 directory SRAMs, found [llength $ways]"
 }
 
-# SRAMs stand on the site and row grid.
+# SRAMs stand on the site and row grid. Their M4 pins lie on multiples of
+# 0.048 um from the macro's origin, and M4's tracks on 0.012 um plus
+# multiples of 0.048 from the die's, so an SRAM also stands on a multiple
+# of 0.048 um in y, or every pin sits half a track off. Both grids meet
+# every 2.16 um.
 set site_width 0.054
 set row_height 0.27
 set sram_width 16.72
 set sram_height 42.0
+set sram_y_grid 2.16
 
 # From the east edge westward: way 3, its channel, way 2, way 1 back to
 # back with it, the channel, way 0. Each is rounded down to a site.
@@ -87,7 +92,8 @@ foreach entry [lsort -index 1 -integer [lsort -index 0 -integer $ways]] {
   lassign $entry bank way inst
   set x [dict get $way_x $way]
   set y [expr {$margin + $south_band + $bank * $sram_height}]
-  set y [expr {$margin + $row_height * ceil(($y - $margin) / $row_height - 1e-6)}]
+  set y [expr {$sram_y_grid * ceil($y / $sram_y_grid - 1e-6)}]
+  dict set bank_y $bank $y
   set orient [expr {$way % 2 == 0 ? "MY" : "R0"}]
   puts "floorplan: bank $bank way $way [$inst getName] at ($x, $y) $orient"
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -100,8 +106,9 @@ if {$log eq ""} {
   error "floorplan: no event log SRAM"
 }
 set log_name [get_full_name $log]
-place_macro -macro_name $log_name -location [list $margin $margin] -orientation MY -exact
-set log_top [expr {$margin + 21.6}]
+set log_y [expr {$sram_y_grid * ceil($margin / $sram_y_grid - 1e-6)}]
+place_macro -macro_name $log_name -location [list $margin $log_y] -orientation MY -exact
+set log_top [expr {$log_y + 21.6}]
 
 # rows around the SRAMs, taps
 tapcell -distance 25 \
@@ -113,11 +120,11 @@ tapcell -distance 25 \
 # The part of each channel between the halos belongs to its pair's bank
 # logic. A soft blockage keeps the placer's density low there, and after
 # global placement each bank's share becomes a fence for that logic.
-set bank_top [expr {$margin + $row_height * ceil(($south_band + 2 * $sram_height) / $row_height - 1e-6)}]
+set bank_top [expr {[dict get $bank_y 1] + $sram_height}]
 foreach pair {0 1} {
   set x1 [expr {[dict get $way_x [expr {2 * $pair}]] + $sram_width + $halo}]
   set x2 [expr {[dict get $way_x [expr {2 * $pair + 1}]] - $halo}]
-  set y1 [expr {$margin + $south_band}]
+  set y1 [dict get $bank_y 0]
   set blockage [odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $bank_top]]
   $blockage setSoft
 }

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every full-size run of the flow, newest last. Timing is at the slow corner
-(SS, 0.63 V, 100 C) for setup and the fast corner for hold, with ideal
-clocks and placement parasitics, since no run has reached the clock tree
-yet. Overflow and DRC counts need global and detailed routing, which no run
-has reached. Area is the placed standard-cell area without fill.
+Every full-size run of the flow, newest last. Setup is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast corner (FF). Up to detailed
+placement the clocks are ideal and the parasitics are placement estimates,
+after the clock tree the clocks are propagated, and after global routing
+the parasitics come from the global route. Area is the standard-cell area
+without fill.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,6 @@ has reached. Area is the placed standard-cell area without fill.
      - 71,046
      - 10,438
      - 57.0%
-
    * - 6
      - timing fixes, commit f867220
      - detailed placement
@@ -89,5 +89,28 @@ has reached. Area is the placed standard-cell area without fill.
      - 10,624
      - 56.6%
 
-Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6` (run 6). The
-layout picture of run 6 is ``run6_layout.png``.
+   * - 7
+     - commit 425ec4d (run 6 and one data check)
+     - clock tree (trial, not routed)
+     - -11.9 after repair (at the egress gate)
+     - -1.1
+     - -194.7 before repair (both corners)
+     - not routed
+     - not routed
+     - 72,745 placed
+     - 10,605 placed
+     - 56.6% placed
+   * - 8
+     - commit fe5f6e9, flow 2c10a2b
+     - detailed routing, failed (DRT-0255)
+     - +11.7 at global route
+     - 0
+     - +5.9 at global route
+     - 0
+     - not reached
+     - 78,813
+     - 
+     - 61%
+
+Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`
+and :doc:`run8`. The layout picture of run 6 is ``run6_layout.png``.

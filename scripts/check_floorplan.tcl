@@ -41,6 +41,13 @@ if {$utilization > 0.70} {
   fail [format "placed utilization is %.1f%%, over 70%%" [expr {100 * $utilization}]]
 }
 
+# SRAM pins on M4 tracks: an SRAM's origin stands on a multiple of 0.048 um
+foreach inst $macros {
+  if {[lindex [$inst getOrigin] 1] % round(0.048 * $dbu)} {
+    fail [format "[$inst getName] stands at y = %.3f um, off the M4 track grid" [um [lindex [$inst getOrigin] 1]]]
+  }
+}
+
 # Macros: eight ways in two bank rows, pins facing their pair's channel,
 # bank 1 above bank 0, the event log on the south edge
 set ways {}
@@ -51,7 +58,7 @@ foreach inst $macros {
     set numbers [regexp -all -inline {\d+} [$inst getName]]
     dict set ways [lindex $numbers end-1] [lindex $numbers end] $inst
   } elseif {$master eq "fakeram7_128x64"} {
-    if {[$box yMin] != [$core yMin]} {
+    if {[$box yMin] - [$core yMin] > round(2.16 * $dbu)} {
       fail "event log [$inst getName] is not on the south edge of the core"
     }
   } else {

@@ -9,6 +9,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # the machine is shared, so the thread count is pinned
 override NUM_CORES := 4
 override ROUTE_CORES := 8
+override DETAIL_ROUTE_CORES := 12
 OPENROAD ?= openroad
 
 BUILD := build/flow
@@ -26,7 +27,8 @@ CONSTRAINTS := constraints/foix_hce.sdc constraints/func.sdc constraints/shift.s
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-withdrawn \
-        model test signoff picture scan-shift x-check clean FORCE
+        model test signoff picture scan-shift x-check slvt-share clock-skew idle-power \
+        views clean FORCE
 all: place
 
 # A stage's stamp is rewritten only when the content of its inputs or its
@@ -99,7 +101,7 @@ $(eval $(call stage,4_cts.odb,4_cts,flow/cts.tcl,\
 $(eval $(call stage,5_1_grt.odb,5_1_grt,flow/global_route.tcl,\
 	$(RESULTS)/4_cts.odb $(COMMON) flow/global_route.tcl,$(ROUTE_CORES)))
 $(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\
-	$(RESULTS)/5_1_grt.odb $(COMMON) flow/detail_route.tcl,$(ROUTE_CORES)))
+	$(RESULTS)/5_1_grt.odb $(COMMON) flow/detail_route.tcl,$(DETAIL_ROUTE_CORES)))
 $(eval $(call stage,6_final.odb,6_final,flow/final.tcl,\
 	$(RESULTS)/5_2_route.odb $(VIEWS) flow/final.tcl))
 
@@ -108,6 +110,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/write_gds.sh
 	scripts/write_gds.sh $(RESULTS) $(BUILD)/objects $(BUILD)/platform/macros.mk 2>&1 | tee $(LOGS)/6_gds.log
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb flow/final_report.tcl $(CONSTRAINTS)
 	$(call run_stage,flow/final_report.tcl,6_final_report)
+
+# hand-off views of the routed block, each from an OpenROAD session of its
+# own; the Liberty views load one corner a session
+HANDOFF := $(BUILD)/views
+FINAL := $(RESULTS)/6_final.odb
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/foix_hce,.odb .def .gds .lef .v _physical.v .spef \
+	_slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc _pins.csv) $(HANDOFF)/rebank.rst
+view_env = mkdir -p $(HANDOFF) && export VIEW_ODB=$(FINAL) VIEW_OUT=$(1) $(2) &&
+
+views: $(HANDOFF_VIEWS)
+	scripts/check_no_withdrawn.sh $(HANDOFF)/foix_hce.v $(HANDOFF)/foix_hce_physical.v
+
+$(HANDOFF)/foix_hce.odb: $(FINAL)
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/foix_hce.def: $(FINAL)
+	mkdir -p $(@D) && cp $(RESULTS)/6_final.def $@
+$(HANDOFF)/foix_hce.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/rebank.rst: doc/rebank.rst
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/foix_hce.lef: $(FINAL) flow/views_lef.tcl
+	$(call view_env,$@) $(call run_stage,flow/views_lef.tcl,views_lef)
+
+$(HANDOFF)/foix_hce.v $(HANDOFF)/foix_hce_physical.v &: $(FINAL) flow/views_netlist.tcl
+	$(call view_env,$(HANDOFF)/foix_hce) $(call run_stage,flow/views_netlist.tcl,views_netlist)
+
+$(HANDOFF)/foix_hce.spef: $(FINAL) flow/views_spef.tcl
+	$(call view_env,$@) $(call run_stage,flow/views_spef.tcl,views_spef)
+
+$(HANDOFF)/foix_hce_%.lib: $(FINAL) $(HANDOFF)/foix_hce.spef flow/views_liberty.tcl \
+		constraints/views.sdc $(BUILD)/platform/macros.mk $(CONSTRAINTS)
+	$(call view_env,$@,VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF)/foix_hce.spef) \
+		$(call run_stage,flow/views_liberty.tcl,views_liberty_$*)
+
+$(HANDOFF)/foix_hce_%.sdc: $(FINAL) $(HANDOFF)/foix_hce.spef flow/views_sdc.tcl $(COMMON)
+	$(call view_env,$@,VIEW_MODE=$* VIEW_SPEF=$(HANDOFF)/foix_hce.spef) \
+		$(call run_stage,flow/views_sdc.tcl,views_sdc_$*)
+
+$(HANDOFF)/foix_hce_pins.csv: $(FINAL) scripts/pin_order.tcl
+	mkdir -p $(@D) && env PIN_ODB=$(FINAL) PIN_CSV=$@ $(OPENROAD) -exit -no_init scripts/pin_order.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -140,6 +183,23 @@ picture: $(PICTURE_ODB)
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 scan-shift: $(SCAN_ODB)
 	scripts/scan_shift.sh $(SCAN_ODB) $(RESULTS)/scan_chains.txt
+
+# SLVT share of the logic cells
+SLVT_ODB ?= $(RESULTS)/6_final.odb
+slvt-share: $(SLVT_ODB)
+	SLVT_ODB=$(SLVT_ODB) $(OPENROAD) -exit -no_init -threads 1 scripts/slvt_share.tcl
+
+# clock insertion and skew, and the port registers, at SS, TT and FF
+SKEW_ODB ?= $(RESULTS)/6_final.odb
+SKEW_SPEF ?= $(RESULTS)/6_final.spef
+clock-skew: $(SKEW_ODB)
+	FLOW_HOME=$(FLOW_HOME) MACRO_SET=$(BUILD)/platform/macros.mk scripts/clock_skew.sh $(SKEW_ODB) $(SKEW_SPEF)
+
+# standard-cell idle power against full load, from gate-level runs of the bench
+POWER_ODB ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+idle-power: $(POWER_ODB)
+	FLOW_HOME=$(FLOW_HOME) MACRO_SET=$(BUILD)/platform/macros.mk scripts/idle_power.sh $(POWER_ODB) $(POWER_SPEF)
 
 # four-state run: no control output unknown after reset
 x-check:

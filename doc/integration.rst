@@ -8,12 +8,70 @@ know to place, connect, time and power the block.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``: GDS, LEF, Liberty at the slow, typical and fast corners,
-the final netlist, SPEF for each corner and the SDC of each mode. The pin
-order is the one that the floorplan script writes, read from the database.
-The Liberty views are written one corner per session, from an SDC without
-driving cells, so the fast view holds fast clock-to-output times.
+``make views`` builds the hand-off from the routed database
+(``build/flow/results/6_final.odb``) into ``build/flow/views/``, each view
+in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - foix_hce.odb, foix_hce.def
+     - the routed database and its DEF
+   * - foix_hce.gds
+     - the layout; the SRAM cells are empty, because the kit's SRAMs are
+       abstracts
+   * - foix_hce.lef
+     - the abstract: signal pins, VDD and VSS on M9, and M1 to M9 covered
+       over the whole outline
+   * - foix_hce_slow.lib, foix_hce_typical.lib, foix_hce_fast.lib
+     - timing models in func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C)
+   * - foix_hce.v
+     - the netlist for timing and simulation, without fillers, decaps and
+       taps
+   * - foix_hce_physical.v
+     - every cell with its supply connections, for LVS
+   * - foix_hce.spef
+     - parasitics from the kit's extraction rules, which have one RC corner
+       and serve every corner
+   * - foix_hce_func.sdc, foix_hce_shift.sdc
+     - the constraints of each mode, written out in full
+   * - foix_hce_pins.csv
+     - the pin order: each port's edge, layer and position in um
+   * - rebank.rst
+     - the rebank note (:doc:`rebank`)
+
+The abstract covers every layer over the whole block, because the block's
+own routing fills M1 to M7 and its grid takes M8 and M9. The chip then
+routes around the block, never across it between shapes that only
+approximate the block's wires, and the LEF stays small.
+
+Each Liberty view is written with only its own corner's Liberty loaded. With
+several corners in one session, the fast view gets the slow corner's
+clock-to-output (after the clock tree, with placement parasitics, 723 ps
+where the fast corner alone gives 408 ps). The views are written from the
+func constraints without their driving cells, because write_timing_model
+counts an input's driver into every arc from it, the clock ports included.
+On this block the BUFx2 on core_clk moved the clocked arcs by 80 to 100 ps
+at the slow corner. The clock tree is propagated, and the core_clk and
+mgmt_clk pins carry its insertion delay as minimum and maximum clock tree
+paths, which the chip's tree must balance. write_timing_model sets the SDC's
+derates aside, so the arcs carry no OCV and the chip applies its own derate
+to them. The SRAMs have a typical Liberty view only, which every corner
+uses, but no SRAM lies on a path to or from a port. write_timing_model lists
+VDD and VSS as plain input pins without arcs, and the chip connects them as
+supplies.
+
+The SDC of each mode is written by write_sdc in a session that reads the
+mode's files on the routed database as sign-off does, with the SPEF at both
+corners. It is used instead of a copy of the mode files because those place
+the port budgets against the mean clock arrival at the port registers
+through the sign-off tool's helper, which the chip does not have. The
+written file names the register that this layout chose as the reference
+pin and needs nothing else. Times are in ps and capacitances in fF, the
+units of the kit's Liberty.
 
 Clocks and resets
 -----------------

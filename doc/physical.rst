@@ -57,8 +57,12 @@ pins stand. The outline is fixed at RTL freeze by giving the flow
 The synthesized logic came out half as large again as the first estimate,
 so the outline is larger than the 131 x 170 um first foreseen.
 
-The floorplan stage prints the figures of each run and records the starting
-utilization in the database, where ``make check-floorplan`` finds it.
+The outline was fixed at RTL freeze, from the synthesized netlist of the
+frozen RTL (commit fe5f6e9): 12,973 flops counted as SDFHx1 and the other
+cells give 9,814 um2, and with the SRAMs' 5,979 um2 the core of 150.12 x
+195.48 um starts at 53.8%. The floorplan script now holds these two figures.
+It still adds up the synthesized area and records the starting utilization
+in the database, where ``make check-floorplan`` finds it.
 
 SRAM placement
 --------------
@@ -69,8 +73,15 @@ mirrored (MY) to face east and ways 1 and 3 keep R0 to face west. The two
 ways of a pair thus look at each other across a 10 um channel, which holds
 that pair's tag compares and read registers. The pairs stand back to back, so no sliver of rows is left between
 them, and the row is flush with the east edge of the core. Bank 0 sits on
-top of the south band and bank 1 directly on top of bank 0, as the pins are
-on the vertical edges only.
+top of the south band and bank 1 just above bank 0, as the pins are on the
+vertical edges only.
+
+Every SRAM stands on a multiple of 2.16 um in y. The pins lie on multiples
+of 0.048 um from the SRAM's origin, and M4's tracks on 0.012 um plus
+multiples of 0.048 um from the die's origin, so an SRAM elsewhere has all
+its pins half a track off. Run 8 had bank 0 at 31.32 um, and detailed
+routing found no way into the clock pin at the top of one of its SRAMs.
+The 2.16 um grid is where the M4 tracks and the 0.27 um rows meet.
 
 .. list-table:: Vertical budget of the core (current outline)
    :header-rows: 1
@@ -79,20 +90,21 @@ on the vertical edges only.
      - height (um)
      - holds
    * - south
-     - 30.24
+     - 29.16
      - event log SRAM, management, register file, counters
    * - bank 0 and bank 1
-     - 84.24
-     - the SRAM rows, and the west column beside them
+     - 85.20
+     - the SRAM rows with 1.2 um between them, and the west column
+       beside them
    * - north
-     - 78.84
+     - 81.12
      - egress, S3, S4, pending table, replay
 
 A bank row is 4 x 16.72 + 2 x 10 = 86.9 um wide (each SRAM is rounded down
 to a site, so a channel is 10.00 to 10.05 um), which leaves a west column of
-about 62 um. Bank 1 stands 0.12 um above bank 0, on the next row boundary.
-The event log SRAM sits in the south-west corner, mirrored so that its pins
-face east into the management logic.
+about 62 um. Bank 0 stands at 30.24 um and bank 1 at 73.44 um. The event
+log SRAM sits in the south-west corner at 2.16 um, mirrored so that its
+pins face east into the management logic.
 
 Rows end 2 um from every SRAM (the halo), and no cell is placed in that
 ring. The 6 um of each channel between the halos belong to the pair's bank
@@ -198,6 +210,12 @@ the default arrays break the deck's cut spacing. The SRAMs draw 2.0 mW each
 
 Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry only power.
 
+The M9 straps are the block's VDD and VSS pins, and the static drop is
+judged from them: sign-off feeds each net over its M9 pins. The chip's grid
+lands on every M9 strap of the block, and its own drop from the bumps to
+those straps is the chip's share of the supply budget, which the
+integration notes state.
+
 Clocks and timing budget
 ------------------------
 
@@ -274,6 +292,33 @@ The resets, the scan ports and the management crossing carry a bound of
 synchronizer inputs of req, ack and the two alive flags, and the request and
 answer bundles into the registers that take them.
 
+Clock tree
+~~~~~~~~~~
+
+core_clk enters at the middle of the south edge. The tree is built by
+OpenROAD's clock tree builder from LVT buffers (BUFx12 at the root, BUFx4
+to BUFx12 below), with sinks clustered 20 at a time within 40 um, and the
+clock wires estimated on M5, where they are routed. The unit clock gates
+(one per unit branch, and one per inbound channel's boundary registers)
+are sinks of the top of the tree, and the tree balances the gated
+subtrees below them to one latency with delay buffers. The Yosys clock
+gates on register enables hang below the unit gates.
+
+A unit gate is clocked some 400 ps before the registers that compute its
+enable, so its enable has about 800 ps at the slow corner. An enable must
+therefore come from registers through little logic. Egress's gate opens on
+S4's registered valid for this reason, a cycle before any push.
+
+The SRAM clock pins are taken off before the tree is built, because the
+builder gives macros a tree of their own that arrives well before the
+registers. Afterwards each SRAM is hung, through a BUFx4 of its own, on the
+net of its own gated subtree whose driver is closest, so it keeps its clock
+gate and arrives near the registers around it.
+
+After the tree the SDC is read again with the clocks propagated, so that
+the port budgets count from the registers' mean arrival, and setup and hold
+are repaired at both corners with margins of 10 and 15 ps.
+
 Modes
 ~~~~~
 
@@ -335,6 +380,22 @@ inputs (database, scripts, constraints, macro set) changes.
    * - detailed placement
      - 3_place.odb
      - legal placement and the placed design's reports
+   * - clock tree
+     - 4_cts.odb
+     - SRAM clock pins off the tree, tree built, SRAMs hung on register
+       leaves, SDC read again with propagated clocks, setup and hold repair
+   * - global route
+     - 5_1_grt.odb
+     - global route (stops on overflow), repair on its parasitics, antenna
+       check
+   * - detailed route
+     - 5_2_route.odb
+     - fillers and decaps of each threshold voltage, detailed routing
+   * - final
+     - 6_final.odb, .def, .v, .gds, .spef
+     - port nets named after their ports, database and DEF written before
+       extraction, GDS merged by KLayout, extraction and timing at both
+       corners
 
 The macro set that the flow sees comes from ``flow/platform_setup.sh``,
 which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives

@@ -40,42 +40,47 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Each SRAM goes on the leaf net, below its original clock net, whose
-# driver lies closest to the SRAM's clock pin.
-proc clock_leaves {net} {
-  set leaves {}
+# Each SRAM is hung, through a buffer of its own, on the net below its
+# original clock net (reached through buffers only, so under the same clock
+# gate) whose driver lies closest to the SRAM's clock pin. The buffer sits
+# beside that driver and takes the wire to the SRAM, since an SRAM pin and
+# its wire on a net that also feeds clock gates slowed those gates and put
+# 200 ps of skew under them (run 9).
+proc clock_nets_below {net} {
+  set found {}
   set frontier [list $net]
   while {[llength $frontier]} {
     set next {}
     foreach current $frontier {
-      set drives_register 0
+      set ends 0
       foreach iterm [$current getITerms] {
         if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {[string match BUF* $name] || [string match CLKBUF* $name]} {
+        if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
           set output [$inst findITerm Y]
           if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
         } else {
-          set drives_register 1
+          set ends 1
         }
       }
-      if {$drives_register} { lappend leaves $current }
+      if {$ends} { lappend found $current }
     }
     set frontier $next
   }
-  return $leaves
+  return $found
 }
 
-proc driver_location {net} {
+proc driver_of_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return NULL
 }
 
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach entry $srams {
   lassign $entry inst net_name
   set net [$block findNet $net_name]
@@ -85,20 +90,30 @@ foreach entry $srams {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best $net
   set best_distance inf
-  foreach leaf [clock_leaves $net] {
-    set location [driver_location $leaf]
-    if {$location eq ""} continue
-    lassign $location x y
+  foreach candidate [clock_nets_below $net] {
+    set driver [driver_of_net $candidate]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $candidate
       set best_distance $distance
     }
   }
-  $clock_pin connect $best
-  puts [format "cts: %s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set driver [driver_of_net $best]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set buffered [odb::dbNet_create $block sram_clock_$index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  $clock_pin connect $buffered
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked from %s through %s, driver %.1f um away" [$inst getName] [$best getName] \
+    [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
+global_connect
 
 # The SDC is read again with the tree built, so that the clocks are
 # propagated and the port budgets count from the registers' mean arrival.

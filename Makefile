@@ -102,8 +102,12 @@ $(eval $(call stage,5_1_grt.odb,5_1_grt,flow/global_route.tcl,\
 	$(RESULTS)/4_cts.odb $(COMMON) flow/global_route.tcl,$(ROUTE_CORES)))
 $(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\
 	$(RESULTS)/5_1_grt.odb $(COMMON) flow/detail_route.tcl,$(DETAIL_ROUTE_CORES)))
+$(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb flow/extract.tcl
+	$(call run_stage,flow/extract.tcl,5_2_extract)
+$(eval $(call stage,5_3_eco.odb,5_3_eco,flow/eco.tcl,\
+	$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(COMMON) flow/eco.tcl,$(DETAIL_ROUTE_CORES)))
 $(eval $(call stage,6_final.odb,6_final,flow/final.tcl,\
-	$(RESULTS)/5_2_route.odb $(VIEWS) flow/final.tcl))
+	$(RESULTS)/5_3_eco.odb $(VIEWS) flow/final.tcl))
 
 # GDS, and the extracted timing of the final database
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/write_gds.sh

@@ -57,6 +57,7 @@ Findings of the first review
      - Reset forces every clock gate of its domain open.
      - Icarus four-state run after reset (``make x-check``, passes); the
        sign-off command's gate-level runs from random starts, not run yet
+       because no routed netlist is finished
    * - R6
      - The management crossing returned stale data or hung after one
        domain's reset, and mgmt_in accepted packets during a core reset.
@@ -85,8 +86,10 @@ Findings of the first review
      - One gate per inbound channel enabled from the valid pin or the held
        valid; gated subtrees balanced; port registers within 60 ps of the
        mean.
-     - bench ``test=first_beat`` (passes); the sign-off clocks check and an
-       own skew script, not run yet because no clock tree is built
+     - bench ``test=first_beat`` (passes); ``make clock-skew`` on run 9's
+       global route (every port register within 52 ps of the mean at SS,
+       44 at TT, 41 at FF, placement estimates); the sign-off clocks check
+       not run yet
    * - R10
      - A 125 x 165 um core was 58% full, not 54%.
      - high
@@ -99,8 +102,8 @@ Findings of the first review
      - medium
      - Agents, arbiter and S0 in the west column; S3, S4 and the pending
        table in the north band; halos of 2 um or less.
-     - placement density map in runs/ (run 6); global-route congestion
-       not run yet
+     - placement density map in runs/ (run 6); global route of run 9 with
+       no overflow on any layer (M2 and M3 56% used)
 
 Lesser observations
 -------------------

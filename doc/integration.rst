@@ -107,6 +107,10 @@ mgmt_clk. Every port is timed with a BUFx2 driver and a 10 fF load.
 Power
 -----
 
-Supply pins are on M9 (VDD and VSS straps). The block's own static IR drop
-counts against the chip's 3% per rail, so the chip's share of the budget is
-what is left after the block's figure in the README.
+Supply pins are on M9 (VDD and VSS straps, 1.6 um wide on a 21.6 um pitch).
+The chip's grid must land on every M9 strap of the block, because the
+block's static drop is judged from its M9 pins and fed over all of them.
+That drop counts against the 3% per rail, so the chip's share of the budget,
+from its bumps to the block's straps, is what is left after the block's
+figure in the README. The SRAMs draw 2.0 mW each (256x64) and 1.2 mW
+(128x64) at full access rate on top of the cells' power.

@@ -57,8 +57,10 @@ pins stand. The outline is fixed at RTL freeze by giving the flow
 The synthesized logic came out half as large again as the first estimate,
 so the outline is larger than the 131 x 170 um first foreseen.
 
-The outline was fixed at RTL freeze, from the synthesized netlist of the
-frozen RTL (commit fe5f6e9): 12,973 flops counted as SDFHx1 and the other
+The RTL was frozen at commit fe5f6e9. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+The outline was fixed at the freeze, from the synthesized netlist of the
+frozen RTL: 12,973 flops counted as SDFHx1 and the other
 cells give 9,814 um2, and with the SRAMs' 5,979 um2 the core of 150.12 x
 195.48 um starts at 53.8%. The floorplan script now holds these two figures.
 It still adds up the synthesized area and records the starting utilization
@@ -412,35 +414,12 @@ and the eight chains.
 Status
 ------
 
-The flow runs at full size through detailed placement. The clock tree,
-routing and hold repair are not built yet, so the figures below use ideal
-clocks and placement parasitics, and those that rest on the typical-only
-SRAM view are estimates.
-
-.. list-table:: Latest placement (slow corner SS, fast corner FF)
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - setup worst slack, slow
-     - -198 ps (target at this stage: -62 ps)
-   * - setup total negative slack, slow
-     - -73.4 ns
-   * - hold worst slack, fast
-     - -12.8 ps, before hold repair
-   * - cells, standard cell area
-     - 71,046, 10,438 um2
-   * - utilization of the core
-     - 57.0%
-   * - SLVT share of the cells
-     - 8.8%
-
-The failing paths are deep logic, some of it stretched across the die. The
-longest runs from the pending table's timeout scan through the event
-selection into the event log's input FIFO (21 logic levels and 20 buffers,
-from the north band to the south band). Others end in S4 (victim choice and
-line), in the replay queue, at S0 and at the agents.
-
-``make check-floorplan`` passes on this placement, ``make ci-flow``
-passes on its global placement, and an early sign-off run on that global
-placement passes its constraint and tap checks.
+Run 9 (:doc:`../runs/run9`) is the frozen RTL on this floorplan. It met
+setup and hold at both corners on the global route's parasitics (setup
++1.3 ps at the slow corner, hold +9.8 ps at the fast one) with no overflow
+on any layer, at 79,164 cells and 61% utilization. Its clock reaches the
+registers 552 to 856 ps after the pin at the slow corner (mean 620 ps), and
+every port register lies within 52 ps of that mean. Detailed routing,
+extraction and sign-off timing have not finished yet, so these figures rest
+on placement and global-route estimates and on the SRAMs' typical-only
+Liberty.

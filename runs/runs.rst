@@ -109,8 +109,20 @@ without fill.
      - 0
      - not reached
      - 78,813
-     - 
+     - 11,780
      - 61%
 
-Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`
-and :doc:`run8`. The layout picture of run 6 is ``run6_layout.png``.
+   * - 9
+     - commit fe5f6e9, flow 64918ac
+     - global route (detailed routing running)
+     - +1.3 at global route
+     - 0
+     - +9.8 at global route (slow corner +15.7)
+     - 0
+     - not reached
+     - 79,164
+     - 11,816
+     - 61%
+
+Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
+:doc:`run8` and :doc:`run9`. The layout picture of run 6 is ``run6_layout.png``.

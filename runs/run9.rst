@@ -78,6 +78,12 @@ global-route database:
 All 1,138 port registers stand within the 60 ps window at every corner,
 with 8 ps to spare at SS.
 
+On the same database the own scripts gave an SLVT share of 4.19% of the
+logic cells (``make slvt-share``) and standard-cell idle power of 8.02% of
+full load (``make idle-power``: 0.94 mW idle against 11.75 mW in the
+central half of the workload's mix, at TT with placement estimates, every
+pin annotated from the gate-level runs).
+
 Global route
 ------------
 

@@ -31,7 +31,7 @@ rest on the SRAMs' typical-only Liberty are estimates.
 | hold at SS and FF | slack of 0 or more | +15.7 ps and +9.8 ps at global route (estimate) | run 9 |
 | port registers within 60 ps of core_clk's mean arrival | SS, TT, FF | 51.7, 43.9, 41.0 ps (placement estimates) | `make clock-skew`, run 9 |
 | SLVT share | at most 32% of cells | 4.19% | `make slvt-share`, run 9 |
-| standard-cell idle power | at most 15% of full load | @IDLE@ | `make idle-power`, run 9 |
+| standard-cell idle power | at most 15% of full load | 8.02% (0.94 mW against 11.75 mW at TT, placement estimates) | `make idle-power`, run 9 |
 | static IR drop | at most 3% per rail | not measured (no routed database yet) | |
 | starting utilization | 54% | 53.8% (61% after global route) | run 9 |
 | outline | 1.3:1, taller than wide | 150.12 x 195.48 um core, fixed at RTL freeze | `flow/floorplan.tcl` |

@@ -46,11 +46,14 @@ Closed: the specification and review table, both Murphi models (`make
 model`, no error), the RTL, frozen at commit fe5f6e9 with the outline, the
 testbench with its figures on the goals, coverage and mutants above the bars
 (both in CI), constraints for the `func` and `shift` modes, and the flow
-from synthesis through clock tree, global and detailed routing, ECO, GDS
-and the hand-off views as scripts (`make final`, `make views`). Eight scan
-chains are stitched by placement within clock branches. The sign-off
-command's size, structure, equiv and crossings checks pass on run 9's
-global-route database.
+through global routing (run 9), with eight scan chains stitched by
+placement within clock branches. The sign-off command's size, structure,
+equiv and crossings checks pass on run 9's global-route database.
+
+Written but not yet run to the end: the detailed routing, ECO, final, GDS
+and extraction stages (`make final`) and the hand-off views (`make views`).
+Detailed routing ran in run 8 until an SRAM pin stopped it, and runs in
+run 9.
 
 Open, each listed in `signoff/pending` where a check failed:
 

@@ -81,10 +81,34 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 global_connect
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch. Those nets lose their wires too and the
+# route is run again.
+proc route_changes {} {
+  detailed_route \
+    -output_drc $::reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log route_changes} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $route_log]
+  if {$message ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
+    error "eco: detailed routing failed: $message"
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco: $pin has no access point, net [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
 check_placement
 
 estimate_parasitics -global_routing

@@ -788,19 +788,29 @@ module hce_dir_pipe
     end
   end
 
+  // The pipeline raises only the no-match, opcode and parity codes (09h, 08h
+  // and 0Ah), which differ in their low two bits, so only those are registered.
+  logic [1:0]        event_code_low;
+  logic [ID_W-1:0]   event_id;
+  logic [ADDR_W-1:0] event_addr;
+
   always_ff @(posedge gclk) begin
     if (s4_valid) begin
-      pipe_event.id <= s4_txn.id;
-      pipe_event.addr <= s4_txn.addr;
+      event_id <= s4_txn.id;
+      event_addr <= s4_txn.addr;
       if (s4_txn.no_match && (is_device || is_bisnp)) begin
-        pipe_event.code <= EV_NO_MATCH;
+        event_code_low <= EV_NO_MATCH[1:0];
       end else if (any_error) begin
-        pipe_event.code <= EV_OPCODE;
+        event_code_low <= EV_OPCODE[1:0];
       end else begin
-        pipe_event.code <= EV_PARITY;
+        event_code_low <= EV_PARITY[1:0];
       end
     end
   end
+
+  assign pipe_event.code = {EV_OPCODE[5:2], event_code_low};
+  assign pipe_event.id = event_id;
+  assign pipe_event.addr = event_addr;
 
   // S5 and the write history
   always_ff @(posedge gclk) begin

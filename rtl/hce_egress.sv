@@ -134,24 +134,75 @@ module hce_egress
     end
   end
 
+  // Queued fields. UQIDs and pull indices are entry numbers, the opcodes
+  // sent leave some bits clear (SnpData and SnpInv bit 2, GO and the pulls
+  // bit 1, BIRsp bits 3:2), and poison and RspPre are always 0, so those bits
+  // are not stored and their ports are tied off.
+  typedef struct packed {
+    logic [1:0]         opcode;
+    logic [ENTRY_W-1:0] uqid;
+    logic [ADDR_W-1:0]  addr;
+  } req_fields_t;
+
+  typedef struct packed {
+    logic [1:0]         opcode_high;
+    logic               opcode_low;
+    logic [ENTRY_W-1:0] rspdata;
+    logic [ID_W-1:0]    cqid;
+  } rsp_fields_t;
+
+  typedef struct packed {
+    logic [ID_W-1:0]   cqid;
+    logic              goerr;
+    logic [ADDR_W-1:0] addr;
+    logic [VER_W-1:0]  version;
+  } data_fields_t;
+
+  typedef struct packed {
+    logic [1:0]      opcode;
+    logic [ID_W-1:0] bitag;
+  } birsp_fields_t;
+
+  req_fields_t   req_push_fields;
+  rsp_fields_t   rsp_push_fields;
+  data_fields_t  data_push_fields;
+  birsp_fields_t birsp_push_fields;
+
+  assign req_push_fields.opcode = h2d_req_msg.opcode[1:0];
+  assign req_push_fields.uqid = h2d_req_msg.uqid[ENTRY_W-1:0];
+  assign req_push_fields.addr = h2d_req_msg.addr;
+
+  assign rsp_push_fields.opcode_high = h2d_rsp_msg.opcode[3:2];
+  assign rsp_push_fields.opcode_low = h2d_rsp_msg.opcode[0];
+  assign rsp_push_fields.rspdata = h2d_rsp_msg.rspdata[ENTRY_W-1:0];
+  assign rsp_push_fields.cqid = h2d_rsp_msg.cqid;
+
+  assign data_push_fields.cqid = h2d_data_msg.cqid;
+  assign data_push_fields.goerr = h2d_data_msg.goerr;
+  assign data_push_fields.addr = h2d_data_msg.addr;
+  assign data_push_fields.version = h2d_data_msg.version;
+
+  assign birsp_push_fields.opcode = birsp_msg.opcode[1:0];
+  assign birsp_push_fields.bitag = birsp_msg.bitag;
+
   // queue storage
-  h2d_req_t req_slot [SLOTS];
-  h2d_rsp_t rsp_slot [SLOTS];
-  h2d_data_t data_slot [SLOTS];
-  birsp_t birsp_slot [SLOTS];
+  req_fields_t [SLOTS-1:0]   req_slot;
+  rsp_fields_t [SLOTS-1:0]   rsp_slot;
+  data_fields_t [SLOTS-1:0]  data_slot;
+  birsp_fields_t [SLOTS-1:0] birsp_slot;
 
   always_ff @(posedge gclk) begin
     if (push[0]) begin
-      req_slot[tail_slot[0]] <= h2d_req_msg;
+      req_slot[tail_slot[0]] <= req_push_fields;
     end
     if (push[1]) begin
-      rsp_slot[tail_slot[1]] <= h2d_rsp_msg;
+      rsp_slot[tail_slot[1]] <= rsp_push_fields;
     end
     if (push[2]) begin
-      data_slot[tail_slot[2]] <= h2d_data_msg;
+      data_slot[tail_slot[2]] <= data_push_fields;
     end
     if (push[3]) begin
-      birsp_slot[tail_slot[3]] <= birsp_msg;
+      birsp_slot[tail_slot[3]] <= birsp_push_fields;
     end
   end
 
@@ -183,7 +234,7 @@ module hce_egress
 
   // H2D request port register, offered once no GO is ahead
   logic req_loaded_next;
-  h2d_req_t req_head;
+  req_fields_t req_head;
 
   assign req_head = req_slot[head_slot[0]];
   assign req_loaded_next = head_take[0] || (loaded[0] && !pop[0]);
@@ -200,16 +251,22 @@ module hce_egress
     end
   end
 
+  logic [1:0]         req_opcode;
+  logic [ENTRY_W-1:0] req_uqid;
+
   always_ff @(posedge gclk) begin
     if (head_take[0]) begin
-      h2d_req_opcode <= req_head.opcode;
-      h2d_req_uqid <= req_head.uqid;
+      req_opcode <= req_head.opcode;
+      req_uqid <= req_head.uqid;
       h2d_req_addr <= req_head.addr;
     end
   end
 
+  assign h2d_req_opcode = {1'b0, req_opcode};
+  assign h2d_req_uqid = ID_W'(req_uqid);
+
   // H2D response port register
-  h2d_rsp_t rsp_head;
+  rsp_fields_t rsp_head;
 
   assign rsp_head = rsp_slot[head_slot[1]];
   assign h2d_rsp_valid = loaded[1];
@@ -222,17 +279,25 @@ module hce_egress
     end
   end
 
+  logic [1:0]         rsp_opcode_high;
+  logic               rsp_opcode_low;
+  logic [ENTRY_W-1:0] rsp_rspdata;
+
   always_ff @(posedge gclk) begin
     if (head_take[1]) begin
-      h2d_rsp_opcode <= rsp_head.opcode;
-      h2d_rsp_rspdata <= rsp_head.rspdata;
-      h2d_rsp_rsppre <= rsp_head.rsppre;
+      rsp_opcode_high <= rsp_head.opcode_high;
+      rsp_opcode_low <= rsp_head.opcode_low;
+      rsp_rspdata <= rsp_head.rspdata;
       h2d_rsp_cqid <= rsp_head.cqid;
     end
   end
 
+  assign h2d_rsp_opcode = {rsp_opcode_high, 1'b0, rsp_opcode_low};
+  assign h2d_rsp_rspdata = ID_W'(rsp_rspdata);
+  assign h2d_rsp_rsppre = '0;
+
   // H2D data port register and payload
-  h2d_data_t data_head;
+  data_fields_t data_head;
 
   assign data_head = data_slot[head_slot[2]];
   assign h2d_data_valid = loaded[2];
@@ -249,9 +314,10 @@ module hce_egress
     if (head_take[2]) begin
       h2d_data_cqid <= data_head.cqid;
       h2d_data_goerr <= data_head.goerr;
-      h2d_data_poison <= data_head.poison;
     end
   end
+
+  assign h2d_data_poison = 1'b0;
 
   hce_payload_gen u_payload_gen (
     .clk     (gclk),
@@ -263,7 +329,7 @@ module hce_egress
   );
 
   // BIRsp port register
-  birsp_t birsp_head;
+  birsp_fields_t birsp_head;
 
   assign birsp_head = birsp_slot[head_slot[3]];
   assign birsp_valid = loaded[3];
@@ -276,11 +342,15 @@ module hce_egress
     end
   end
 
+  logic [1:0] birsp_opcode_low;
+
   always_ff @(posedge gclk) begin
     if (head_take[3]) begin
-      birsp_opcode <= birsp_head.opcode;
+      birsp_opcode_low <= birsp_head.opcode;
       birsp_bitag <= birsp_head.bitag;
     end
   end
+
+  assign birsp_opcode = {2'b00, birsp_opcode_low};
 
 endmodule

@@ -573,17 +573,33 @@ module hce_pending
     end
   end
 
+  // Only the fields that vary are registered, and the pass is built from them.
+  logic               retire_pull;
+  logic [1:0]         retire_agent_op;
+  logic [2:0]         retire_response;
+  logic [1:0]         retire_agent;
+  logic [ADDR_W-1:0]  retire_addr;
+  logic [ENTRY_W-1:0] retire_entry;
+
   always_ff @(posedge gclk) begin
     if (retire_found && !event_valid_q) begin
-      retire_txn <= '0;
-      retire_txn.source <= SRC_RETIRE;
-      retire_txn.opcode <= (record_kind(retire_record) == KIND_PULL) ? D2H_DIRTYEVICT
-                                                                     : {3'b000, retire_record[4:3]};
-      retire_txn.id <= ID_W'({record_kind(retire_record) == KIND_PULL, retire_record[2:0]});
-      retire_txn.agent <= retire_record[6:5];
-      retire_txn.addr <= record_addr(retire_record);
-      retire_txn.entry <= ENTRY_W'(retire_pick);
+      retire_pull <= record_kind(retire_record) == KIND_PULL;
+      retire_agent_op <= retire_record[4:3];
+      retire_response <= retire_record[2:0];
+      retire_agent <= retire_record[6:5];
+      retire_addr <= record_addr(retire_record);
+      retire_entry <= ENTRY_W'(retire_pick);
     end
+  end
+
+  always_comb begin
+    retire_txn = '0;
+    retire_txn.source = SRC_RETIRE;
+    retire_txn.opcode = retire_pull ? D2H_DIRTYEVICT : {3'b000, retire_agent_op};
+    retire_txn.id = ID_W'({retire_pull, retire_response});
+    retire_txn.agent = retire_agent;
+    retire_txn.addr = retire_addr;
+    retire_txn.entry = retire_entry;
   end
 
   // frees

@@ -29,10 +29,13 @@ if {$start eq "NULL"} {
 } elseif {abs([$start getValue] - 0.54) > 0.005} {
   fail [format "the outline was sized at %.1f%% utilization, not 54%%" [expr {100 * [$start getValue]}]]
 }
+# Fill and decap cells of a routed database are left out of the
+# utilization, which counts logic, clock and repair cells and the macros.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { lappend macros $inst }
 }
@@ -220,13 +223,20 @@ if {$signal_layers ne "M2-M7" || $clock_layers ne "M4-M7"} {
   fail "the flow routes signals on $signal_layers and clocks on $clock_layers"
 }
 set top_routing [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA \
+  $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $layer_ops} continue
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > $top_routing} {
+      fail "net [$net getName] is routed on [$layer getName]"
       break
     }
   }

@@ -59,6 +59,10 @@ so the outline is larger than the 131 x 170 um first foreseen.
 
 The RTL was frozen at commit fe5f6e9. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+One such change followed, at commit 187f4ab: the sign-off rtl check showed
+that synthesis renumbered the egress queue slots and tied fields that the
+RTL registered, so egress now stores only the fields that vary. It
+synthesizes to 67,035 cells against 67,330 and keeps the outline.
 The outline was fixed at the freeze, from the synthesized netlist of the
 frozen RTL: 12,973 flops counted as SDFHx1 and the other
 cells give 9,814 um2, and with the SRAMs' 5,979 um2 the core of 150.12 x
@@ -414,12 +418,12 @@ and the eight chains.
 Status
 ------
 
-Run 9 (:doc:`../runs/run9`) is the frozen RTL on this floorplan. It met
-setup and hold at both corners on the global route's parasitics (setup
-+1.3 ps at the slow corner, hold +9.8 ps at the fast one) with no overflow
-on any layer, at 79,164 cells and 61% utilization. Its clock reaches the
-registers 552 to 856 ps after the pin at the slow corner (mean 620 ps), and
-every port register lies within 52 ps of that mean. Detailed routing,
-extraction and sign-off timing have not finished yet, so these figures rest
-on placement and global-route estimates and on the SRAMs' typical-only
-Liberty.
+Run 9 (:doc:`../runs/run9`) is the frozen RTL on this floorplan. It routed
+with no violation, at 80,598 cells without fill and 60.6% utilization, and
+the sign-off run on its final database passes placement, routing, LVS, the
+grid, power and IR (1.44% drop at worst), with port registers within 57 ps
+of the clock's mean at every corner. It misses setup by 17.3 ps on seven
+endpoints at the slow corner (the ECO stage was stopped, see the record),
+the clock slew limit on 114 clock pins, the data slew limit on 11 pins,
+and two DRC rules of the power grid's M5-to-M8 via stacks. Figures that
+involve the SRAMs rest on their typical-only Liberty.

@@ -114,15 +114,28 @@ without fill.
 
    * - 9
      - commit fe5f6e9, flow 64918ac
-     - global route (detailed routing running)
-     - +1.3 at global route
+     - GDS and full sign-off (ECO stopped)
+     - -17.3 signed off (+1.3 at global route)
+     - -0.046
+     - +2.2 signed off (slow corner +30.1)
      - 0
-     - +9.8 at global route (slow corner +15.7)
+     - 0 from the router, 136 from the sign-off deck
+     - 80,598 (without fill and decaps)
+     - 11,692
+     - 60.6%
+   * - 10
+     - commit 187f4ab, flow 95c774a
+     - global route
+     - +10.2 at global route
+     - 0
+     - +10.1 at global route (slow corner +10.0)
      - 0
      - not reached
-     - 79,164
-     - 11,816
-     - 61%
+     - 78,580
+     - 
+     - 60%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
-:doc:`run8` and :doc:`run9`. The layout picture of run 6 is ``run6_layout.png``.
+:doc:`run8`, :doc:`run9`, :doc:`rtl_check` and :doc:`run10`. The layout pictures are
+``run6_layout.png``, ``run9_layout.png`` (global route) and
+``run9_final_layout.png`` (final database).

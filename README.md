@@ -8,18 +8,21 @@ payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
 SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-![Run 9 after global routing: two bank rows of four 256x64 SRAMs in facing pairs in the east, the event log in the south-west corner, and the placement density (red full, blue sparse)](runs/run9_layout.png)
+![Run 9, final database: two bank rows of four 256x64 SRAMs in facing pairs in the east, the event log in the south-west corner, and the cell density with fill (red full, blue sparse)](runs/run9_final_layout.png)
 
-Not signed off. The frozen RTL is placed, clocked and globally routed with
-timing met on estimated parasitics (run 9); detailed routing, the GDS of
-that run and the full sign-off run have not finished.
+Not signed off. Run 9, the RTL frozen at commit fe5f6e9, is routed clean
+and streamed to GDS, and the full sign-off run on it gives SIGNOFF FAIL:
+22 checks pass, drc, slack, clocks and electrical fail, and rtl is open.
+The rtl check's cause is fixed in the RTL at commit 187f4ab, which has been
+through the flow only as far as global routing (run 10).
 
 ## Targets and results
 
-The RTL is frozen at commit fe5f6e9. Bench, coverage and mutant figures come
-from the sign-off command on that RTL. Layout figures come from run 9 of
-`runs/runs.rst` (RTL fe5f6e9, flow of commit 64918ac). Figures that
-rest on the SRAMs' typical-only Liberty are estimates.
+Layout figures come from run 9 of `runs/runs.rst` (RTL fe5f6e9, flow of
+commit 95c774a, the final database without the ECO stage) and its
+sign-off run (`runs/signoff.csv`). Bench, coverage and mutant figures
+are the same on the RTL of commit 187f4ab. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -27,58 +30,66 @@ rest on the SRAMs' typical-only Liberty are estimates.
 | 1,000 bank-alternating transactions | at most 1,000 cycles | 1,000 | sign-off bench, `test=workload` |
 | worst of same-bank, same-set, same-line, random streams | at most 2,000 cycles | 2,000 | sign-off bench, `test=workload` |
 | DirtyEvicts of device-held lines in one bank (one per two cycles) | at most 2,000 cycles for 1,000 | 3,992 (open) | bench `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +1.3 ps at global route (estimate) | run 9 |
-| hold at SS and FF | slack of 0 or more | +15.7 ps and +9.8 ps at global route (estimate) | run 9 |
-| port registers within 60 ps of core_clk's mean arrival | SS, TT, FF | 51.7, 43.9, 41.0 ps (placement estimates) | `make clock-skew`, run 9 |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | -17.3 ps on 7 endpoints (open) | sign-off `slack`, run 9 |
+| hold at SS and FF | slack of 0 or more | +30.1 ps and +2.2 ps | sign-off `slack`, run 9 |
+| port registers within 60 ps of core_clk's mean arrival | SS, TT, FF | 56.7, 46.3, 41.4 ps | `make clock-skew`, run 9 |
+| clock slew | at most 60 ps | 145.1 ps at TT on 114 clock pins (open) | sign-off `clocks`, run 9 |
 | SLVT share | at most 32% of cells | 4.19% | `make slvt-share`, run 9 |
-| standard-cell idle power | at most 15% of full load | 8.02% (0.94 mW against 11.75 mW at TT, placement estimates) | `make idle-power`, run 9 |
-| static IR drop | at most 3% per rail | not measured (no routed database yet) | |
-| starting utilization | 54% | 53.8% (61% after global route) | run 9 |
+| standard-cell idle power | at most 15% of full load | 7.98% (0.946 mW against 11.852 mW at TT) | `make idle-power`, run 9 |
+| static IR drop | at most 3% per rail | 1.19% on VDD, 1.44% on VSS (fed at the M9 pins) | sign-off `ir`, run 9 |
+| power on the workload | | 42.4 mW at TT, 33.9 mW of it in the SRAMs (estimate) | sign-off `power`, run 9 |
+| DRC | no class of error beyond a stock block's | 136 markers in two power-grid rules (open) | sign-off `drc`, run 9 |
+| LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing`, run 9 |
+| starting utilization | 54% | 53.8% (60.6% routed, without fill) | run 9 |
 | outline | 1.3:1, taller than wide | 150.12 x 195.48 um core, fixed at RTL freeze | `flow/floorplan.tcl` |
 | withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% | sign-off `mutants` |
 | coverage | 90% lines and branches | 98.7%, 97.0% | sign-off `coverage` |
-| placed instances | about 50,000 | 79,164 after global route (open) | run 9 |
+| placed instances | about 50,000 | 80,598 without fill (open) | run 9 |
 
 ## Status
 
 Closed: the specification and review table, both Murphi models (`make
-model`, no error), the RTL, frozen at commit fe5f6e9 with the outline, the
-testbench with its figures on the goals, coverage and mutants above the bars
-(both in CI), constraints for the `func` and `shift` modes, and the flow
-through global routing (run 9), with eight scan chains stitched by
-placement within clock branches. The sign-off command's size, structure,
-equiv and crossings checks pass on run 9's global-route database.
+model`, no error), the RTL with the outline, the testbench with its
+figures on the goals, coverage and mutants above the bars (both in CI),
+constraints for the `func` and `shift` modes, and the flow from synthesis
+to GDS (run 9), with eight scan chains stitched by placement within clock
+branches. On run 9 the sign-off command passes design, bench, coverage,
+mutants, gatesim, size, structure, equiv, crossings, placement, macros,
+grid, routing, LVS, power, IR, corners, parasitics, sdc, constrained,
+exceptions and goals, and every own script passes.
 
-Written but not yet run to the end: the detailed routing, ECO, final, GDS
-and extraction stages (`make final`) and the hand-off views (`make views`).
-Detailed routing ran in run 8 until an SRAM pin stopped it, and runs in
-run 9.
+The RTL changed after the freeze at commit 187f4ab, for the sign-off rtl
+check (`runs/rtl_check.rst`): egress stores only the fields that vary and
+ties the fixed port bits, and two registers hold only their varying
+fields. The rtl check passes on that RTL's synthesized netlist, and the
+bench, coverage and mutants pass unchanged.
 
-Open, each listed in `signoff/pending` where a check failed:
+Open, each listed in `signoff/pending`:
 
-- Detailed routing of run 9 had not finished when these figures were
-  taken, so the GDS, extraction, the ECO stage, the hand-off views, the
-  full sign-off run and `make signoff` have not run to a verdict on a
-  routed database. Run 8 stopped in detailed routing on an SRAM clock pin
-  half a track off the grid, which the floorplan now prevents. The ECO
-  stage (`flow/eco.tcl`) has not run on any database yet.
-- The sign-off command's rtl check fails on run 9: 7 outputs and 325
-  registers, all in egress, differ from the RTL in its random runs. The
-  suspected cause is the start state of egress registers that carry no
-  reset; it is not shown yet.
+- rtl fails on run 9 (older RTL). Run 10 carries the fix and stopped at
+  global route (setup +10.2 ps, hold +10.1 ps, no overflow).
+- drc: the power grid's M5-to-M8 via stacks leave M6 pads 1.6 um tall
+  against M6's 0.64 um limit (114 markers), and 22 V7 enclosure markers
+  are not explained yet.
+- slack: setup misses by 17.3 ps on 7 endpoints. The ECO stage repairs
+  it on its estimate, but its detailed routing reprocesses the whole die
+  and was stopped, so run 9 has no ECO. Detailed routing itself took 3 h
+  40 min with 12 threads, about four times the time expected.
+- clocks: 114 clock pins exceed the 60 ps clock slew limit at TT, the
+  worst at the directory's write-data registers.
+- electrical: 11 data pins exceed 320 ps of slew at SS.
 - A stream of DirtyEvicts in one bank takes four cycles each, because an
   eviction takes a request pass and a retirement pass.
-- The design has about 79,000 instances against the specification's
+- The design has about 80,000 instances against the specification's
   estimate of 50,000. The locked limits plan 100,000 synthesized cells,
   which misstates the specification's figure.
 - One mutant survives: the pending table's clock gate held open changes
   only when its timeout scan fires, and the specification leaves that
   timing free within a window, so no test from the specification can see
   it.
-- Static IR drop, idle power on the routed database and the sign-off
-  timing at every corner are not measured yet. The drop is judged from the
-  block's M9 pins, and the chip's drop to those pins is the chip's share.
+- `make signoff` has not run end to end from a clean checkout: run 9's
+  last stages were called by hand (see `runs/run9.rst`).
 
 ## Building
 
@@ -87,7 +98,7 @@ Open, each listed in `signoff/pending` where a check failed:
 | `make test` | the testbench on the RTL (Verilator), every run |
 | `make model` | the two Murphi models of the protocol (needs Debian's `rumur`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, into `build/flow/` (`make final` ends with the GDS and the extracted timing) |
-| `make views` | the hand-off views of the routed block into `build/flow/views/` |
+| `make views` | the hand-off views of the routed block into `build/flow/views/` (built for run 9 by the same recipes) |
 | `make ci-flow` | the flow through global placement with its constraint and floorplan checks |
 | `make check-floorplan`, `make check-withdrawn` | a placed database against the floorplan and scan targets; no netlist names the withdrawn SRAM |
 | `make x-check` | four-state run in Icarus: no control output unknown after reset |

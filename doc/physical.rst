@@ -211,7 +211,12 @@ Power grid
 The M8 straps run between the M6 straps, so the stacked vias from M5 to M8
 never land on an M6 strap of the other net. The vias from M5 up to M8 are
 spread to a cut pitch of 0.078 um and those from M8 to M9 to 0.114 um, since
-the default arrays break the deck's cut spacing. The SRAMs draw 2.0 mW each
+the default arrays break the deck's cut spacing. Each stack from M5 to M8
+is held to 8 rows of cuts. A stack across the whole 1.6 um M8 strap leaves
+an M6 pad 1.5 um tall, against M6's 0.64 um limit, and V7 end cuts with
+M7 on one side only (run 9's DRC). At 8 rows a stack has about 3.5 ohm
+instead of 1.4, and the 252 stacks of a rail about 14 mOhm, which adds
+well under a millivolt of drop. The SRAMs draw 2.0 mW each
 (256x64) and 1.2 mW (128x64) at full access rate.
 
 Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry only power.

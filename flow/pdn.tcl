@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays up to M8, and between M8 and M9, break the deck's cut
 # spacing, so the cuts are spread out.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack from M5 to M8 is held to 8 rows of cuts (0.6 um). Across the
+# whole M8 strap its M6 pad would stand 1.5 um tall, over M6's 0.64 um
+# limit, and its end cuts would have no M7 around them on any side but one.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 supply pins meet the M5 straps that cross them

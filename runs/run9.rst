@@ -197,11 +197,16 @@ arrives 73 ps after the capture clock::
       588.5 1838.5   clock network delay (propagated)
       -17.3   slack (VIOLATED)
 
-The DRC markers are the power grid's. The M5-to-M8 via stacks put an M6
-pad as tall as the 1.6 um M8 strap under each crossing, against M6's 0.64
-um limit. The V7 enclosure markers sit at stacks too, and their cause is
-not settled. The same markers showed on a GDS streamed from the global-route
-database before routing finished. ``runs/run9_timing.txt`` holds the worst
+The DRC markers are the power grid's, and the same markers showed on a GDS
+streamed from the global-route database before routing finished. Each of
+the 504 M5-to-M8 via stacks puts an M6 pad 0.054 um wide and 1.536 um tall
+under its crossing, against M6's 0.64 um limit (for example at x 104.17,
+y 8.41 to 9.95 um on VSS). The kit's V7 rule allows M7 no enclosure, so the
+stack's M7 pad is just the outline of its V7 column, and with 21 V7 cuts
+against 20 V6 cuts the end cuts have M7 on one side only. Holding each
+stack to 8 rows of cuts (``add_pdn_connect -max_rows 8``) cleared both
+rules when the grid alone was rebuilt on the global-route database, at
+seeds 0 and 2 of the deck's windows. ``runs/run9_timing.txt`` holds the worst
 paths and the slew violators of OpenROAD's own extraction of this
 database, which agrees with the sign-off timing to 0.1 ps.
 

@@ -69,9 +69,11 @@ Open, each listed in `signoff/pending`:
 
 - rtl fails on run 9 (older RTL). Run 10 carries the fix and stopped at
   global route (setup +10.2 ps, hold +10.1 ps, no overflow).
-- drc: the power grid's M5-to-M8 via stacks leave M6 pads 1.6 um tall
-  against M6's 0.64 um limit (114 markers), and 22 V7 enclosure markers
-  are not explained yet.
+- drc: on run 9 the power grid's M5-to-M8 via stacks leave M6 pads 1.5 um
+  tall against M6's 0.64 um limit (114 markers), and V7 end cuts with M7
+  on one side only (22 markers). The grid now holds each stack to 8 rows
+  of cuts, which clears both rules on a global-route database with the new
+  grid; no routed run has it yet.
 - slack: setup misses by 17.3 ps on 7 endpoints. The ECO stage repairs
   it on its estimate, but its detailed routing reprocesses the whole die
   and was stopped, so run 9 has no ECO. Detailed routing itself took 3 h

@@ -22,9 +22,11 @@ MACROS := fakeram_256x64 fakeram7_128x64
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := constraints/foix_hce.sdc constraints/func.sdc constraints/shift.sdc
 
-# Cells left out of mapping and repair are the platform's list and DFFHQx4,
-# which has no scan twin.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Cells left out of mapping and repair are the platform's list, DFFHQx4,
+# which has no scan twin, and OA211x2 and AO221x1, whose close input pins
+# left most of the detailed router's first-pass markers (Detailed routing
+# time record, "Where the markers are"). flow/common.tcl keeps the same list.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* OA211x2_ASAP7_75t_* AO221x1_ASAP7_75t_*
 
 .PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-withdrawn \
         model test signoff picture scan-shift x-check slvt-share clock-skew idle-power unit-size path-buffers \

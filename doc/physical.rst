@@ -554,10 +554,15 @@ times and at most 1.36 times.
      - As above.
    * - clock tree
      - setup, hold
-     - 10 ps, 15 ps
-     - Placement estimates with the built tree. Global route found 65
-       hold endpoints to repair in run 12 all the same, so a larger
-       margin here would not spare that step.
+     - 10 ps, 22 ps
+     - Placement estimates with the built tree. Repair stops an endpoint
+       at its margin, so the hold margin stands above global route's
+       18 ps plus a few picoseconds for the change of parasitics. At
+       15 ps, run 15's global route found 3,351 hold endpoints within its
+       18 ps margin, most of them scan-in pins that the tree step had
+       repaired to 15 ps, and its repair did not end its first iteration
+       in 50 minutes. In run 13 (15 ps here, 10 ps at global route) it
+       found 82.
    * - global route
      - slew
      - 35% (208 ps)

@@ -50,8 +50,8 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
-# cells kept out of mapping and repair
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# cells kept out of mapping and repair, as in the Makefile's DONT_USE_CELLS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* OA211x2_ASAP7_75t_* AO221x1_ASAP7_75t_*}
 
 # routing layers for signals and clocks
 set signal_layers M2-M7

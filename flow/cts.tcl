@@ -133,11 +133,13 @@ report_clock_skew -digits 1
 detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement
 
-# Setup first, then hold with a margin for the gap between placement
-# estimates and extracted parasitics. The SRAM inputs need about 50 ps of
-# hold at both corners.
+# Setup first, then hold. The SRAM inputs need about 50 ps of hold at both
+# corners. Repair stops each endpoint at its margin, so the margin here is
+# above global route's (18 ps): at 15 ps, the 3,351 endpoints repaired here
+# in run 15 (most of them scan-in pins) all came back to global route's
+# hold repair, which did not end its first iteration in 50 minutes.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 72
+repair_timing -hold -hold_margin 22 -max_buffer_percent 30 -max_utilization 72
 detailed_placement -max_displacement {500 300}
 check_placement -verbose
 estimate_parasitics -placement

@@ -131,11 +131,52 @@ With the 5,000th net taken out of the slow SPEF::
   readback: 599 drivers without parasitics, 1 of them with a load
   Error: readback_spef.tcl, 39 readback: drivers with loads but no parasitics: {u_ingress.beat_payload\[98\]$_DFF_P_/QN}
 
+Typical and fast corners
+------------------------
+
+``scripts/readback.sh`` now reads the netlist and SPEF back once for each
+extraction corner, in an OpenSTA session of its own with only that
+corner's Liberty loaded. On run 12's set (4 min 32 s for the whole
+read-back, one thread)::
+
+  readback: typical, setup worst slack 303.8 ps, total 0.0 ps
+  readback: typical, hold worst slack 10.1 ps, total 0.0 ps
+  readback: fast, setup worst slack 418.3 ps, total 0.0 ps
+  readback: fast, hold worst slack 1.8 ps, total 0.0 ps
+
+.. list-table:: Flat read-back against sign-off, func mode (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup, sign-off
+     - setup, read-back
+     - hold, sign-off
+     - hold, read-back
+   * - SS
+     - +24.6
+     - +24.6
+     - +12.4
+     - +12.4
+   * - TT
+     - +301.8
+     - +303.8
+     - +10.1
+     - +10.1
+   * - FF
+     - +415.6
+     - +418.3
+     - +1.8
+     - +1.8
+
+Hold repeats sign-off at every corner. Setup at TT and FF reads 2.0 and
+2.7 ps better than sign-off. Those paths have hundreds of picoseconds to
+spare and were not compared path by path, so the cause of the gap is not
+known.
+
 Not checked
 -----------
 
-Only the slow corner was read back. The typical and fast Liberty views were
-written but not read by a consumer, and hold at FF (+1.8 ps in sign-off)
-was not repeated. The shift SDC, the physical netlist, the pin order file
-and the DEF were not read back by another tool, and the GDS and database
-were only compared with the signed-off files.
+The typical and fast Liberty views were written but not read by a
+consumer. The shift SDC, the physical netlist, the pin order file and the
+DEF were not read back by another tool, and the GDS and database were only
+compared with the signed-off files.

@@ -7,7 +7,8 @@ set_dir=$1
 work=build/handoff_readback
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
-for file in foix_hce.lef foix_hce_slow.lib foix_hce.v foix_hce_slow.spef foix_hce_func.sdc; do
+corners="slow typical fast"
+for file in foix_hce.lef foix_hce_slow.lib foix_hce.v foix_hce_func.sdc $(for c in $corners; do echo foix_hce_$c.spef; done); do
   if [[ ! -s $set_dir/$file ]]; then
     echo "readback: $set_dir/$file is missing or empty" >&2
     exit 1
@@ -32,8 +33,11 @@ run() {
 run "$work/abstract.log" env READBACK_SET="$set_dir" READBACK_WORK="$work" PLATFORM_DIR="$platform" \
   openroad -exit -no_init -threads 1 scripts/readback_abstract.tcl
 
-# netlist and SPEF, flat, in OpenSTA
-run "$work/spef.log" env READBACK_SET="$set_dir" PROJECT_DIR="$PWD" PLATFORM_DIR="$platform" VIEW_CORNER=slow \
-  MACRO_SET=build/flow/platform/macros.mk sta -no_splash -exit scripts/readback_spef.tcl
+# netlist and SPEF, flat, in OpenSTA, one session a corner so that each
+# corner has only its own Liberty loaded
+for corner in $corners; do
+  run "$work/spef_$corner.log" env READBACK_SET="$set_dir" PROJECT_DIR="$PWD" PLATFORM_DIR="$platform" \
+    VIEW_CORNER=$corner MACRO_SET=build/flow/platform/macros.mk sta -no_splash -exit scripts/readback_spef.tcl
+done
 
-grep -h '^readback:' "$work/abstract.log" "$work/spef.log"
+grep -h '^readback:' "$work/abstract.log" $(for c in $corners; do echo "$work/spef_$c.log"; done)

@@ -1,4 +1,4 @@
-# Netlist, SPEF and func SDC of the hand-off read back by OpenSTA at the slow corner
+# Netlist, SPEF and func SDC of the hand-off read back by OpenSTA at one corner (VIEW_CORNER)
 # sta -no_splash -exit scripts/readback_spef.tcl, with READBACK_SET and the
 # variables of flow/views_corner.tcl set
 
@@ -74,6 +74,6 @@ foreach group {"link in" "link out" "management in" "management out" "resets and
     error "readback: no timed path for $group ports"
   }
   lassign [dict get $worst $group] slack port
-  puts [format "readback: flat at SS, %s: %d endpoints, worst setup slack %.1f ps at %s" $group \
+  puts [format "readback: flat at %s, %s: %d endpoints, worst setup slack %.1f ps at %s" $process $group \
     [dict get $counts $group] $slack $port]
 }

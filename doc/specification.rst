@@ -61,6 +61,10 @@ A way holds no busy flag. Whether a line has a device exchange in flight,
 and so must not be chosen as a victim, is known from the pending-line table
 alone (Final writes).
 
+A way whose parity fails is treated as invalid. It never hits, victim
+choice may take it, and the transaction that read it logs a parity event
+(0Ah) when it completes at S4.
+
 States are encoded I = 0, S = 1, E = 2, M = 3. The device's expected state
 is I, S or E. E covers M, because the device may write an exclusive line
 without telling the host, so the code for M is never stored for the device.
@@ -131,14 +135,14 @@ Write slots
 ~~~~~~~~~~~
 
 Every issue slot of a bank owns one read, captured in cycle 1, and one
-write, captured in cycle 6. A transaction uses its write only when its S4
-action changes a way. The write is left unused when the slot is empty, when
-the transaction is held, and when its action changes nothing, as for RdCurr,
-BISnpCur, an error, or a first pass that snoops the device or pulls dirty
-data. In that case S4 loads the final write waiting in the bank's write-back
-register into S5 instead, and it goes on to the bank exactly like a
-transaction's own write. S3 therefore still merges two writes, from S5 and
-the history register, whatever their source.
+write, captured in cycle 6. A transaction that hits or allocates a way uses
+its write, even when the way does not change. The write is left unused when
+the slot is empty, when the transaction is held, for a miss that allocates
+nothing, and for RdCurr, BISnpCur, an error, or a first pass that snoops the
+device or pulls dirty data. In that case S4 loads the final write waiting in
+the bank's write-back register into S5 instead, and it goes on to the bank
+exactly like a transaction's own write. S3 therefore still merges two
+writes, from S5 and the history register, whatever their source.
 
 For example, in a stream of DirtyEvicts in one bank, each first pass reads
 its set in the read of its slot, sends GO_WritePull and writes nothing. Its
@@ -155,10 +159,12 @@ again after every write taken and every empty slot asked for, so a stream
 loses at most one slot in nine to it, and only while a final write waits.
 
 A final write that is taken in an empty slot finds no transaction in the
-pipeline to keep its clock running. The clock gates of the directory branch
-(S4, S5, the bank port registers and the SRAMs) and of the pending table are
-therefore held open while either write-back register holds a write, and
-then by S5 and the port register valid bits until the write is done.
+pipeline to keep its clock running. The clock gate of the directory branch
+(S4, S5, the bank port registers and the SRAMs) is therefore also opened in
+every cycle in which a write-back register offers its write to S4, and the
+S5, port register and history valid bits keep it open until the write is
+done. The pending table's gate stays open while either write-back register
+holds a write.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -167,17 +173,17 @@ A miss that allocates takes, among the ways that are not busy, the first
 invalid way, else the first valid way that no agent and not the device
 holds, else the first way at or after the bank's round-robin pointer that
 is not busy, and the pointer then moves past it. The pointer moves only on
-such a miss, and reset sets it to way 0. A request whose four ways are all
-busy is held.
+such a miss, but it moves at S3, so also for a miss that S4 then holds.
+Reset sets it to way 0. A request whose four ways are all busy is held.
 
 A way is busy while a pending entry or a write-back register will write a
 final entry into it (Final writes). The busy ways of the set are found at S3,
 from the bank and set part of the table's line compare (every snoop or pull
 entry and both write-back registers) and from the allocation registered in
 that cycle, which the same-bank transaction two cycles ahead made and the
-table does not hold yet. A final write taken in the S3 cycle still makes its
-way busy, since S3 does not merge it. One taken a cycle earlier is already
-in S5, where the merge finds it.
+table does not hold yet. A final write that is still in its write-back
+register at S3 makes its way busy, because S3 does not merge it. One taken
+a cycle earlier is already in S5, where the merge finds it.
 
 The victim's agents lose the line at once. When the device holds the victim
 (S or E), the new line is written into the way at once, and the victim's
@@ -325,16 +331,16 @@ within a bounded time.
 Replay queue
 ~~~~~~~~~~~~
 
-The replay queue holds transactions that were held at S4, each with the
-index of the entry that it waits for (or none, when it waits for a free
-entry, a free way or a final write). A transaction waiting for an entry
-becomes eligible when that entry is freed; one waiting for anything else is
-eligible at once. Eligible replays go by the age of their first hold, and a
-replayed transaction keeps its slot and its age. The oldest eligible replay
-of each bank is chosen a cycle before the arbiter considers it. Replays go
-ahead of new requests. New requests issue only while the free replay slots
-outnumber the transactions in S0 to S4 that could be held, and a replayed
-transaction keeps its slot until its S4 decides.
+The replay queue has eight slots for transactions that were held at S4, each
+kept with the index of the entry that it waits for (or none, when it waits
+for a free entry, a free way or a final write). A transaction waiting for an
+entry becomes eligible when that entry is freed; one waiting for anything
+else is eligible at once. Eligible replays go by the age of their first
+hold, and a replayed transaction keeps its slot and its age. The oldest
+eligible replay of each bank is chosen a cycle before the arbiter considers
+it. Replays go ahead of new requests. New requests issue only while the free
+replay slots outnumber the transactions in S0 to S4 that could be held, and
+a replayed transaction keeps its slot until its S4 decides.
 
 Arbiter order
 ~~~~~~~~~~~~~
@@ -645,7 +651,7 @@ finds the log holding 128 records, is dropped and counted. The log is a ring of 
    * - 0Bh
      - entry timeout
    * - 0Ch
-     - directory state that the rules do not allow
+     - reserved (directory state that the rules do not allow), never raised
 
 The ID field holds the transaction's CQID or BITag for pipeline events (0
 for an agent's), and the entry's UQID for pending-table events, the timeout

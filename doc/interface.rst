@@ -94,8 +94,8 @@ Ports
      - GO 4h, GO_WritePull 5h, GO_WritePull_Drop 8h
    * - h2d_rsp_rspdata
      - 12
-     - for GO, the state in bits 3:0 (I 0011, S 0001, E 0010, Error 0100);
-       for the pulls, the entry index
+     - the GO state in bits 3:0 (I 0011, S 0001, E 0010, Error 0100), the
+       entry index for GO_WritePull, and 0 for GO_WritePull_Drop
    * - h2d_rsp_rsppre
      - 2
      - always 0
@@ -291,6 +291,10 @@ core reset. Reading a write-only bit gives 0.
      - LOG_DATA_HI
      - R
      - bits 63:32 of the record last taken out
+
+An address A[51:6] lies in region *r* when the region is enabled and
+``(A ^ base) & mask`` is zero. An address that lies in no enabled region is
+a no-match.
 
 Agent streams
 -------------

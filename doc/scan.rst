@@ -3,13 +3,13 @@ Scan
 
 foix_hce has full scan in eight chains. Every flop of the block is a scan
 flop (SDFHx1), and the SRAM macros are left out of the chains. Synthesis
-maps the registers to plain DFFHQN flops. The floorplan stage swaps each of
-them for the SDFHx1 of the same threshold flavour and joins every SE pin to
-scan_en, by database edit, because the kit's scan_replace crashes. The
-chains are stitched in the global placement stage, right after the cells
-are first placed, so that each chain can follow the placement. No ASAP7
-scan flop has an asynchronous reset, which suits the synchronous resets of
-the RTL.
+maps the registers to plain DFFHQN flops. A stage of its own, run on the
+floorplan database, swaps each of them for the SDFHx1 of the same threshold
+flavour and joins every SE pin to scan_en, by database edit, because the
+kit's scan_replace crashes. The chains are stitched in the global placement
+stage, right after the cells are first placed, so that each chain can
+follow the placement. No ASAP7 scan flop has an asynchronous reset, which
+suits the synchronous resets of the RTL.
 
 .. list-table:: Test ports (east edge)
    :header-rows: 1
@@ -124,13 +124,14 @@ flop in shift order, starting at scan_in:
 Shift test
 ----------
 
-``scripts/scan_shift.sh DATABASE`` writes the netlist from the database and
-simulates it in Icarus with the kit's cell models and the SRAM models of
-the testbench. The kit ships RVT models only, so they are copied under the
-LVT and SLVT names. The flop and latch outputs get 10 ps of delay in that
-copy. With zero-delay models, a flop whose clock passes more buffers than
-its neighbour's takes the neighbour's new value in the same time step, so
-behind a clock tree a chain would lose bits (two flops with ten buffers
+``make scan-shift`` runs ``scripts/scan_shift.sh`` on the placed database
+(``SCAN_ODB`` names another). The script writes the netlist from the
+database and simulates it in Icarus with the kit's cell models and the SRAM
+models of the testbench. The kit ships RVT models only, so they are copied
+under the LVT and SLVT names. The flop and latch outputs get 10 ps of delay
+in that copy. With zero-delay models, a flop whose clock passes more buffers
+than its neighbour's takes the neighbour's new value in the same time step,
+so behind a clock tree a chain would lose bits (two flops with ten buffers
 between their clocks did so in a small test).
 
 The testbench holds test_mode and scan_en at 1 and leaves the functional

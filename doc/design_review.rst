@@ -81,8 +81,8 @@ Findings of the first review
      - Agents enabled during the post-reset sweep read unswept sets.
      - medium
      - Nothing issues until the sweep is done.
-     - bench ``test=resets`` (agent enable and a device request in the first
-       cycle after the core reset ends)
+     - bench ``test=races`` (agent enable and a device request in the first
+       cycle after a core reset ends)
    * - R9
      - Port registers of one channel sat on differently gated branches,
        150 to 200 ps apart, and the first beat after idle was lost.
@@ -127,7 +127,8 @@ Lesser observations
      - bench ``test=workload``
    * - A device that never answers a snoop hangs its line.
      - An entry older than the timeout limit logs one timeout event.
-     - bench ``test=errors``
+     - bench ``test=replay`` (a snoop answered 200 ns late, and write pulls
+       held past limits around their life)
    * - Device behaviour across a core reset, stale messages, and the version
        kept when a BISnp takes a line from an agent in M were open.
      - Settled in the specification (Resets; BISnp).
@@ -139,8 +140,9 @@ Lesser observations
      - Accepted and stated in the specification.
      - none: a known limit of the check
    * - A pending entry lives about 40 cycles, so 20 to 24 entries may do.
-     - Sized from the first synthesis within 24 to 48.
-     - runs/ (cell count and sizing)
+     - PENDING_ENTRIES is 40, within 24 to 48, set by the victim stream of
+       C3.
+     - bench ``test=workload`` (victim-alternating stream)
    * - The north edge holds about 640 pins in about 131 um.
      - Pins spread over the whole edge at two to three tracks.
      - own floorplan check (pin sides)
@@ -231,12 +233,14 @@ these cases.
        bits, S5, the port register and the SRAM would see no clock and the
        way would keep the old version.
      - high
-     - The directory and pending-table gates also open while either
-       write-back register is valid, and S5 and port valid keep them open
-       until the write is done. The RTL was written so; the plan now says it.
-     - bench ``test=workload`` (DirtyEvict stream ends in empty slots, then
-       RdShared of every 37th line checks the version; the idle clock check
-       sees every gate closed afterwards)
+     - The directory gate also opens whenever a write-back register offers
+       its write to S4, and S5, port and history valid keep it open until
+       the write is done. The pending-table gate stays open while either
+       write-back register is valid. The RTL was written so; the plan now
+       says it.
+     - bench ``test=workload`` (DirtyEvict stream ends in empty slots, and
+       the device-read stream after it reads every line at its next
+       version; the idle clock check sees every gate closed afterwards)
    * - F2
      - Read as one table read port for the data lookup and the move, an
        alternating DirtyEvict stream lets no move win while beats arrive
@@ -291,9 +295,12 @@ these cases.
        outline. The busy ways now come from the bank and set part of the S3
        line compare: 67,978 cells, 9,926 um2, 54.2% on the RTL of run 12
        (67,035 cells), and 65,394 cells, 9,808 um2, 53.8% with the later
-       register-file and egress select changes.
+       register-file and egress select changes. Keeping OA211x2 and AO221x1
+       out of mapping takes it to 54.43%, inside the floorplan check's
+       54 +/- 0.5% (Detailed routing time record, "Open"). That netlist has
+       not been placed.
      - ``make synth`` and the floorplan's own area sum; ``make
-       check-floorplan`` on the next placement (not yet run)
+       check-floorplan`` on run 13's placement (53.8% at the start)
    * - F7
      - A sweep that kept the bank phase would take 512 cycles, not 256.
      - low

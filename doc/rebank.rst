@@ -43,7 +43,8 @@ the channel between each pair of facing macros.
 
 The macros are single-ported, so every bank alternates a read phase and a
 write phase. Bank 0 reads when the global phase bit is 0 and bank 1 when it
-is 1. An update writes only its own way, in cycle 6 after issue, which is
+is 1. An update, or a final write carried in a slot whose transaction
+writes nothing, writes only its own way, in cycle 6 of the slot, which is
 always a write phase of its bank. A stream that alternates banks therefore
 issues one transaction a cycle, and a stream that stays in one bank one
 every two cycles.
@@ -88,7 +89,7 @@ writes it reads:
      - 2,000 cycles at most
      - 2,000 cycles
 
-Run 12's RTL kept the lookup and the device-request streams, but an
+Run 12's RTL kept the lookup and the other device-request streams, but an
 eviction of a device-held line and an agent request that snoops the
 device took a request pass and a retirement pass, 4,000 cycles for 1,000
 in one bank. Since the final writes each of them takes one read of its

@@ -247,8 +247,8 @@ What it found
 ~~~~~~~~~~~~~
 
 With the decisions above, the rules of the specification hold, and every
-request completes. Three of the decisions are not yet spelled out by the
-specification, and a model that reads the rules the other way fails:
+request completes. Three of the decisions are now rules of the
+specification, and a model that reads them the other way fails:
 
 - If a pull that expects bogus data set busy, busy would stay set after the
   entry is freed, and the way could never again be chosen as a victim.
@@ -278,9 +278,9 @@ expects good data from a DirtyEvict that finds the device at S, ends:
    Rule "host device data" fired.
    Assertion failed: bogus flag not as expected
 
-Each counterexample is a testbench case. The broken rule, the check that
-catches it and the shortest trace found are listed here, with the case that
-covers it.
+The broken rule, the check that catches it and the shortest trace found
+are listed here, with the bench run that drives the case. Two of the cases
+are not driven by any run.
 
 .. list-table::
    :header-rows: 1
@@ -288,85 +288,89 @@ covers it.
    * - broken rule
      - check that fails
      - trace
-     - bench case
+     - bench run
    * - a DirtyEvict at S expects good data
      - payload check (bogus)
      - device gets GO-E and writes, agent Read sends SnpData, the device
        sends DirtyEvict and answers RspSFwdM with the next version, the
        retirement pass leaves the device at S, the DirtyEvict gets
        GO_WritePull and its data is bogus
-     - counterexample: dirty evict after SnpData
+     - ``test=races``
    * - a snoop may leave ahead of an earlier GO
      - directory covers the device
      - device RdShared gets GO-S, the line is taken as a victim, the SnpInv
        overtakes the GO and is answered RspIHitI, then GO-S arrives for a
        line that the directory no longer tracks
-     - counterexample: snoop behind GO
+     - ``test=agents`` (an agent's SnpInv, not a victim's)
    * - an agent's Read counts only the other agents
      - single writer
      - device RdShared, then agent Read is granted E while GO-S is on its
        way
-     - counterexample: agent read beside device S
+     - none
    * - a pull that expects bogus data sets busy
      - busy only with an entry
      - a victim snoop takes M data from the device while its DirtyEvict
        waits, the DirtyEvict then finds the device at I, and the bogus data
        frees the entry but leaves busy set
-     - counterexample: bogus pull leaves no busy
+     - ``test=victims`` (a pull at E, not a bogus one)
    * - the device holds a snoop while its BISnp is outstanding
      - deadlock, and liveness when deadlock detection is off
      - agent Read sends SnpData to a device at E, the device sends
        CleanEvict and BISnpCur, and the host holds both behind the entry
-     - counterexample: snoop during device BISnp
+     - ``test=replay``
    * - the device holds a snoop while its request is outstanding
      - deadlock
      - agent Read sends SnpData, the device sends CleanEvict and waits for
        its GO, which the host holds behind the entry
-     - counterexample: snoop during device request
+     - ``test=races``
    * - a device request is not held by an open snoop entry
      - second entry for the line
      - the line is taken as a victim from a device at E, the device writes
        and sends DirtyEvict, which is taken while the victim entry is open
-     - counterexample: device request during victim snoop
+     - none (``test=random`` may meet it by chance)
    * - the retirement pass does not apply RspSFwdM data
      - current reads (agent)
      - agent Read snoops a device in M, which answers RspSFwdM, and the
        agent is granted the old version
-     - counterexample: forwarded dirty data
+     - ``test=races``
    * - a DirtyEvict at E expects the current version
      - payload check (version)
      - device RdOwn, write, DirtyEvict
-     - counterexample: dirty evict at E
+     - ``test=workload``
    * - the DirtyEvict retirement pass keeps the version
      - directory version is current
      - device RdOwn, write, DirtyEvict, data at the next version, retirement
-     - counterexample: dirty evict at E
+     - ``test=workload``
    * - device RdOwn data carries the next version
      - current reads (device)
      - device RdOwn, data
-     - counterexample: device read version
+     - ``test=workload``
 
-The cases drive the ports as the traces do, with the bench's device model
-holding or answering messages in the order shown:
+The runs drive the ports as follows:
 
-- dirty evict after SnpData: after the bogus data, no error event is logged
-  and a device RdShared of the line returns the next version.
-- snoop behind GO: h2d_rsp_ready is held low while the GO-S waits, and
-  misses to four other lines of the set push the line out. The SnpInv must
-  not appear on h2d_req before the GO is taken.
-- agent read beside device S: a BISnpCur after the agent's Read must get
-  BIRspS, and an agent RdOwn must send SnpInv to the device.
-- bogus pull leaves no busy: after the bogus pull, the line's way must be
-  taken by a later miss into the set (no SnpInv to the device's lines in the
-  other ways), and a RdCurr of the line then returns version 0.
-- snoop during device BISnp, and snoop during device request: the device
-  model sends its BISnp or request before it answers the snoop. The host
-  must accept the answer, then send the BIRsp or GO, with no timeout event.
-- device request during victim snoop: the GO_WritePull must not appear
-  before the victim's RspIFwdM and data, and the bogus data that follows is
-  not an error.
-- forwarded dirty data, dirty evict at E and device read version: later
-  reads of the line return the version that the trace predicts.
+- ``test=races``: agent 0 reads a line that the device holds dirty in E,
+  and the SnpData answer is held while the device sends DirtyEvict of the
+  line. The device then answers RspSFwdM with the next version, the
+  eviction's data must be bogus, no event is logged, and a device RdShared
+  of the line returns the next version. In a second case the SnpInv of an
+  agent RdOwn is held while the device sends CleanEvict of the line, and
+  the host must take the answer and then send the eviction's GO.
+- ``test=agents``: h2d_rsp_ready is held low while a GO-S waits, and an
+  agent RdOwn of the line sends SnpInv. The SnpInv must not appear on
+  h2d_req before the GO is taken.
+- ``test=victims``: the device fills a set with four lines, one of which
+  it takes with RdOwn and evicts with DirtyEvict. A later miss into the set
+  must take that line's way without a SnpInv, and a RdShared of the line
+  then returns version 0.
+- ``test=replay``: sixteen BISnpCur of a line wait behind its SnpData,
+  which the device answers 200 ns late. Each must get BIRspS after the
+  answer, and the entry's one timeout is the only event.
+- ``test=workload``: the device-own, dirty-evict and device-read streams
+  read every line back at the version that the trace predicts.
+
+No run has an agent Read of a line that only the device holds in S, and
+none sends a DirtyEvict on purpose while a victim snoop of its line is
+open.
 
 Pipeline model
 --------------
@@ -498,24 +502,27 @@ Each counterexample, met with one rule switched off, is a bench case:
      - same-cycle wake-up
      - ``test=victims``
 
-The two bench cases that these counterexamples became, stated at the
-ports (``victim_behind_allocation`` in ``test=victims`` and
+The two bench cases that these counterexamples became are stated here at
+the ports (``victim_behind_allocation`` in ``test=victims`` and
 ``final_write_replay`` in ``test=replay``). The bench cannot look inside
 the design, so it has not been shown that they reach these hazards in the
 RTL, only that the outcomes at the ports are right:
 
-1. Busy way from the allocation. With a region and an empty directory,
-   the device sends RdShared of lines B, C and D and RdOwn of line E, all
-   in one set of bank 0, and takes every GO and data. The bench holds
-   h2d_req_ready low, has agent 0 send RdOwn B and, two bank-0 slots later,
-   agent 1 send Read A to a fifth line of the set. Expected: exactly one
-   SnpInv for B, and one victim SnpInv for one of C, D or E (never for B)
-   when h2d_req_ready rises. After the device answers, a RdShared of B
-   returns B's next version and a BISnpCur of B gets BIRspE.
+1. Busy way from the allocation. After a core reset and with an empty
+   directory, the device sends RdShared of lines B, C and D and RdOwn of
+   line E, all in one set of bank 0, and takes every GO and data. The
+   bench holds h2d_req_ready low and has agent 0 send RdOwn B and then
+   Read F, a fifth line of the set, in the next bank-0 slot, and in a
+   second case two bank-0 slots later. Expected: exactly one SnpInv for B
+   and one victim SnpInv for C when h2d_req_ready rises. The round-robin
+   pointer is at way 0 after the reset, so it must pass B's way and take
+   C's. After the device answers, a BISnpCur of B gets BIRspE, a device
+   RdShared of B returns B's next version, and a BISnpCur of F gets BIRspE.
 2. Final write and held replay. Device RdShared B (GO-S and data taken),
-   then agent 0 and agent 1 each send RdOwn B in consecutive bank-0 slots.
-   The device answers agent 0's SnpInv with RspIHitSE after 0, 1, 2, 3 and
-   4 cycles in five runs. Expected in every run: exactly one SnpInv for B,
-   no event logged, a later BISnpCur of B gets BIRspE, and a device
-   RdShared of B returns the version two steps above the first (one step
-   per agent RdOwn).
+   then agent 0 and agent 1 each send RdOwn B. The device answers agent
+   0's SnpInv after 0, 1, 2, 3 and 4 cycles in five rounds, first alone and
+   then again while agents 2 and 3 send writing RdOwn hits in bank 0, so
+   that the final write waits for a slot. Expected in every round: exactly
+   one SnpInv for B, no event logged, a BISnpCur of B gets BIRspE, and a
+   device RdShared of B returns the version two steps above the round's
+   first (one step per agent RdOwn).

@@ -126,7 +126,7 @@ $(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb flow/extract.tcl
 	$(call run_stage,flow/extract.tcl,5_2_extract)
 $(eval $(call stage,5_3_eco.odb,5_3_eco,flow/eco.tcl,\
-	$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(COMMON) flow/eco.tcl flow/clock_network.tcl flow/eco_route.tcl,$(DETAIL_ROUTE_CORES)))
+	$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(COMMON) flow/eco.tcl flow/eco_swaps.tcl flow/clock_network.tcl flow/eco_route.tcl,$(DETAIL_ROUTE_CORES)))
 $(eval $(call stage,6_final.odb,6_final,flow/final.tcl,\
 	$(RESULTS)/5_3_eco.odb $(VIEWS) flow/final.tcl))
 

@@ -654,7 +654,12 @@ shorts) and M3 (spacing), and passes 1 and 2 take two hours to repair them.
 The markers follow the cell master rather than the placement density.
 OA211x2, a tenth of the cells, has three inputs on M1 bars 0.054 um apart,
 one of them reaching only two M2 tracks, and takes 62 M2 markers per 100
-cells against 3 for BUFx2. AO221x1 and SDFHx1 follow it.
+cells against 3 for BUFx2. AO221x1 and SDFHx1 follow it. OA211x2 and
+AO221x1 are therefore on the flow's don't-use list from run 16 on, with
+the platform's list and DFFHQx4, so that neither mapping nor repair uses
+them. Synthesis then maps the same logic to 62,564 cells against 65,394,
+and the outline starts at 54.4% instead of 53.8%. SDFHx1 has no
+replacement, since it is the only scan flop.
 
 The router's memory follows the die, not the thread count. Pass 0 took
 28.9 GB on 14 threads and passed 24 GB on 8, and a copy of the die cut to a

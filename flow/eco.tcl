@@ -57,99 +57,56 @@ proc finish {} {
   write_db $results/5_3_eco.odb
 }
 
-# The stage answers misses of the sign-off limits only. Repairing up to
-# the flow's own routed targets (5 ps of hold, 90% of the slew limit) would
-# fit, but its routing does not yet end clean on run 12's database
-# (the ECO stage's run record), so those targets are left to the flow's
-# margins.
+# The stage repairs misses of the sign-off limits, and raises hold to the
+# flow's routed target of 5 ps by threshold swaps, which need no routing.
+# Repairs that need routing stay for sign-off misses alone, since the
+# changed-net routing does not yet end clean on run 12's database (the ECO
+# stage's run record).
+set routed_hold_target 5.0
 set block [ord::get_db_block]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts $summary "routed: $slew_misses slew and $cap_misses capacitance limits missed"
 set missed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
   || $slew_misses > 0 || $cap_misses > 0}]
-if {!$missed} {
+if {!$missed && [sta::worst_slack -min] >= $routed_hold_target} {
   puts $summary "nothing to repair"
   finish
   close $summary
   exit
 }
 
-# A setup miss alone is first answered in place: the data cells on the
-# failing paths take their SLVT flavour. A path's pins begin at the clock
-# source, so the clock cells on it are skipped by name (run 12 swapped 33
-# clock buffers here). The flavours of a cell share its outline and pin
-# shapes (checked below for each swap), so the routing stands and no router
-# runs; only the GDS changes. A pass whose swaps take hold below the margin
-# is taken back whole. Whatever is still missed goes to the full repair
-# below.
+# Timing is first answered in place, by threshold swaps: a data cell on a
+# failing setup path takes its SLVT flavour, and one on a hold path under
+# the target the next slower flavour (SLVT to LVT, LVT to RVT). A path's
+# pins begin at the clock source, so the clock cells on it are skipped by
+# name (run 12 swapped 33 clock buffers here), and registers are never
+# swapped. The flavours of a cell share its outline and pin shapes (checked
+# for each swap), so the routing stands and no router runs; only the GDS
+# changes. A round that costs the other check more than its margin is taken
+# back whole. Whatever is still missed goes to the full repair below.
 set vt_setup_target 2.0
 set vt_hold_margin 1.0
+set vt_setup_margin 2.0
 
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
+source $project/flow/eco_swaps.tcl
 
-proc slvt_twin {master} {
-  set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base vt]} { return {} }
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} { return {} }
-  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$twin eq "NULL"} { return {} }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
-      || [pin_shapes $twin] ne [pin_shapes $master]} {
-    return {}
-  }
-  return $twin
-}
-
-if {[sta::worst_slack -max] < 0 && [sta::worst_slack -min] >= 0
-    && $slew_misses == 0 && $cap_misses == 0} {
+if {$slew_misses == 0 && $cap_misses == 0} {
   set vt_swaps 0
-  for {set pass 1} {$pass <= 5 && [sta::worst_slack -corner slow -max] < $vt_setup_target} {incr pass} {
-    set hold_before [sta::worst_slack -min]
-    set swapped {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max $vt_setup_target] {
-      foreach pin [[$path_end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        set inst [$iterm getInst]
-        if {[dict exists $swapped [$inst getName]] || [dict exists $clock_cells [$inst getName]]} continue
-        set master [$inst getMaster]
-        set twin [slvt_twin $master]
-        if {$twin eq {}} continue
-        dict set swapped [$inst getName] [list $inst $master]
-      }
-    }
-    if {[dict size $swapped] == 0} break
-    dict for {name entry} $swapped {
-      lassign $entry inst master
-      $inst swapMaster [slvt_twin $master]
-    }
-    set hold_after [sta::worst_slack -min]
-    if {$hold_after < [expr {min($hold_before, $vt_hold_margin)}]} {
-      dict for {name entry} $swapped {
-        lassign $entry inst master
-        $inst swapMaster $master
-      }
-      puts "eco: threshold pass $pass taken back: hold would fall to [format %.1f $hold_after] ps"
-      break
-    }
-    incr vt_swaps [dict size $swapped]
-    puts $summary [slack_summary "threshold pass $pass, [dict size $swapped] cells to SLVT"]
+  set setup_missed [expr {[sta::worst_slack -max] < 0}]
+  for {set pass 1} {$setup_missed && $pass <= 5 && [sta::worst_slack -corner slow -max] < $vt_setup_target} {incr pass} {
+    set count [vt_swap_pass setup $vt_setup_target $vt_hold_margin]
+    if {$count == 0} break
+    incr vt_swaps $count
+    puts $summary [slack_summary "setup threshold pass $pass, $count cells to SLVT"]
   }
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  for {set pass 1} {$pass <= 5 && [sta::worst_slack -min] < $routed_hold_target} {incr pass} {
+    set count [vt_swap_pass hold $routed_hold_target $vt_setup_margin]
+    if {$count == 0} break
+    incr vt_swaps $count
+    puts $summary [slack_summary "hold threshold pass $pass, $count cells one flavour slower"]
+  }
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     puts $summary "met by $vt_swaps threshold swaps in place; the routing is unchanged"
     finish
     close $summary

@@ -164,6 +164,33 @@ The stage writes no database in that case. The SLVT clock buffer (on the
 root's delay branch) moved setup from +7.2 to +17.0 ps, so
 run 12's swaps probably gained part of their 24.6 ps from the clock tree.
 
+Hold by threshold swaps
+-----------------------
+
+Hold misses are answered in place as well. A data cell on a hold path under
+the target takes the next slower flavour of the same outline and pins
+(SLVT to LVT, LVT to RVT), registers and clock cells excepted, and a round
+that takes setup below the smaller of its value before and 2 ps is taken
+back. Because no router runs, the stage also raises hold to the flow's
+routed target of 5 ps this way when nothing is missed, and only a sign-off
+miss left after the swaps goes to the repair that needs routing.
+
+``tests/cases/eco_hold_swap.tcl`` runs the stage's rounds on run 12's
+routed database and its extraction (2 threads, 2 min 51 s)::
+
+  eco_hold_swap: before, setup -0.1 ps, hold 1.8 ps, target 5.0 ps
+  eco_hold_swap: pass 1, 8 cells one flavour slower, setup -0.1 ps, hold 3.1 ps
+  eco_hold_swap: pass 2, 6 cells one flavour slower, setup -0.1 ps, hold 5.1 ps
+  eco_hold_swap: after 14 swaps, setup -0.1 ps, hold 5.1 ps, 0 clock cells and 0 clock nets changed
+
+With a target below the database's hold (1 ps), no round runs and the case
+fails as it should::
+
+  Error: eco_hold_swap.tcl, 43 eco_hold_swap: hold did not rise, setup was lost or the clock network changed
+
+The whole stage, with the setup swaps ahead of the hold swaps, was not run
+on this database.
+
 Not checked
 -----------
 

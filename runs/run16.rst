@@ -1,0 +1,112 @@
+Run 16: OA211x2 and AO221x1 out of mapping, hold margins of 22 and 18 ps
+=========================================================================
+
+Run 16 is ``make signoff`` in a clean checkout of commit b8564f7 with an
+empty build folder. Against run 15 it changes two things. OA211x2 and
+AO221x1 are on the don't-use list, because their close input pins left
+most of the detailed router's first-pass markers in run 12
+(:doc:`routing_time`). The tree step's hold margin rises from 15 to
+22 ps, above global route's 18 ps, so that the endpoints the tree step
+repairs do not all come back to global route's repair, as the 3,351 of
+run 15 did.
+
+Synthesis to global route
+-------------------------
+
+Synthesis mapped the RTL to 62,564 cells and 14,890 um2 with the SRAMs,
+against 65,394 cells with the two masters. The frozen outline starts at
+54.4% (9,995 um2 of cells with flops as SDFHx1 and 5,979 um2 of SRAMs in a
+29,345 um2 core), inside the floorplan check's 54 +/- 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - utilization
+     - time
+   * - detailed placement
+     - +10.5
+     - +17.5
+     - -11.9
+     - 57.8% (69,916 cells)
+     - 19 min from synthesis
+   * - clock tree, after repair
+     - -0.1
+     - -20.7
+     - -54.9
+     - 63%
+     - 15 min
+   * - global route, after repair
+     - +7.3
+     - +41.8
+     - +11.7
+     - 64%
+     - 41 min
+
+Global routing ended with no overflow, 902,549 um of wire and 749,232
+vias, with M3 (57.1%) and M2 (55.6%) the fullest layers.
+
+Hold buffers
+------------
+
+The tree step found 10,274 endpoints under its 22 ps margin and inserted
+8,067 hold buffers (5% of the area) before it gave up on the rest::
+
+  [INFO RSZ-0046] Found 10274 endpoints with hold violations.
+      final |       0 |    8067 |            0 |    +5.0% | -55.092 | -7370.457 | u_checker.u_log.u_store.u_macro/wd_in[55]
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Global route then found 947 endpoints under 18 ps, and its repair, on one
+thread, took 28 minutes and 3,111 more buffers to reach +18.0 ps. The
+legalization and incremental route after it left +11.7 ps at FF::
+
+  [INFO RSZ-0046] Found 947 endpoints with hold violations.
+      final |       0 |    3111 |            0 |    +1.2% |  18.003 |   0.000 | u_checker.u_log.u_store.u_macro/wd_in[41]
+
+So the change of margins did what it was meant to do (947 endpoints at
+global route against 3,351 in run 15), but at a price. Following each
+chain of hold buffers on the global-route database to its first load that
+is not a hold buffer gives:
+
+.. list-table:: Hold buffers of run 16's global-route database, by load
+   :header-rows: 1
+
+   * - load
+     - buffers
+   * - scan input of the next flop in a chain
+     - 6,528
+   * - logic ahead of a register or SRAM
+     - 5,584
+   * - D input of a flop
+     - 2,625
+   * - SRAM input
+     - 475
+
+These are the 15,229 cells whose names mark them as hold buffers, 17 of
+which end in no buffer output. The two repairs report 11,178, and the
+difference was not traced. The scan chains, stitched flop to flop by location, take
+the largest share. Each shift path is a flop's output wired to its
+neighbour's scan input, so a uniform margin of 22 ps gives almost every one
+of them a buffer.
+
+SRAM clocks
+-----------
+
+The one endpoint the tree step could not repair, the event log's write
+data, comes from its clock. The log SRAM hangs on a leaf of the checker's
+gated tree through its own BUFx4 and is clocked 102 ps after the
+registers that launch its inputs at FF (407.9 against 305.6 ps). Bank 1's
+ways 1 to 3 are 75 to 79 ps late in the same way (early arrivals). A trial
+of the tree step that picked each SRAM's net by arrival instead of by
+distance moved two of them but not the log SRAM, whose nearby nets are
+all too late, and inserted 8,140 hold buffers against 8,067. So the SRAM
+clocks are not where the hold buffers go, and the trial was not taken
+into the flow.
+
+Detailed routing
+----------------
+
+To be completed.

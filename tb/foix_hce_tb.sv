@@ -2073,6 +2073,12 @@ module foix_hce_tb;
 
     core_reset(12);
     race_every_entry();
+
+    core_reset(12);
+    race_shared_read();
+
+    core_reset(12);
+    race_victim_evict();
   endtask
 
   // A request held on every entry index. DirtyEvicts of lines that the
@@ -2243,6 +2249,203 @@ module foix_hce_tb;
     expected_errors = trials;
     final_checks(1);
   endtask
+
+  task automatic wait_birsp(string what);
+    int waited;
+    for (waited = 0; waited < 1000 && u_device.bisnp_outstanding != 0; waited++) @(negedge core_clk);
+    if (u_device.bisnp_outstanding != 0) fail($sformatf("%s: no BIRsp in 1000 cycles", what));
+  endtask
+
+  // An agent Read of a line that only the device holds in S. The device
+  // counts as a holder, so the agent must get S and the device no snoop: a
+  // BISnpCur then gets BIRspS, where an agent wrongly granted E would give
+  // BIRspE. An agent RdOwn of the line must still send SnpInv. The first
+  // line has its GO-S taken before the Read, and the second has it held at
+  // h2d_rsp while the Read passes, as in the message model's trace.
+  task automatic race_shared_read();
+    wait_sweep();
+    configure_standard(0, 0);
+    shared_read_round(DEVICE_BASE | 46'h061, 0, 0, 0);
+    shared_read_round(DEVICE_BASE | 46'h062, 1, 1, 2);
+    final_checks(1);
+  endtask
+
+  task automatic shared_read_round(line_t line, bit go_held, int reader, int owner);
+    agent_outcome_t outcome;
+    string what;
+    int snoops;
+    int waited;
+
+    what = $sformatf("shared read of %012h", line);
+    if (go_held) what = {what, " with its GO-S held"};
+
+    // device RdShared, its GO-S taken or left waiting at h2d_rsp
+    u_device.ready_low[1] = go_held;
+    void'(u_device.issue(D2H_RDSHARED, line));
+    if (go_held) begin
+      for (waited = 0; waited < 300 && h2d_rsp_valid !== 1'b1; waited++) @(negedge core_clk);
+      if (h2d_rsp_valid !== 1'b1 || h2d_rsp_opcode != H2D_GO || h2d_rsp_rspdata[3:0] != GO_S) begin
+        fail($sformatf("%s: no GO-S offered at h2d_rsp within 300 cycles", what));
+      end
+    end else begin
+      u_device.wait_idle(2000, what);
+      repeat (10) @(negedge core_clk);
+    end
+
+    // agent Read: a hit with the device at S, so no snoop and the agent at S
+    outcome = u_device.model.agent_request(reader, AGENT_READ, line, 0);
+    if (outcome.snoop || outcome.victim || u_device.model.agent_state(line, reader) != MESI_S) begin
+      fail($sformatf("bench: %s: the model predicts a snoop or a grant other than S", what));
+    end
+    snoops = u_device.snoops_seen;
+    set_agent(reader, 0, line & ~mask_of(12), 1, 1, 1, 0, 0, 16'h0031);
+    enable_agents(4'(1 << reader));
+    wait_agents_done(4'(1 << reader), 100);
+    enable_agents(4'h0);
+    repeat (20) @(negedge core_clk);
+    if (u_device.snoops_seen != snoops) begin
+      fail($sformatf("%s: agent %0d Read sent %0d snoops to a device at S, expected none", what, reader,
+                     u_device.snoops_seen - snoops));
+    end
+
+    // BISnpCur must find the agent at S
+    u_device.issue_bisnp(BISNP_CUR, line, -1);
+    wait_birsp(what);
+    if (u_device.last_birsp != BIRSP_S) begin
+      fail($sformatf("%s: BISnpCur after agent %0d Read got BIRsp %0h, expected BIRspS (%0h) with the device at S", what,
+                     reader, u_device.last_birsp, BIRSP_S));
+    end
+    u_device.ready_low[1] = 0;
+    u_device.wait_idle(2000, what);
+
+    // agent RdOwn: exactly one SnpInv
+    outcome = u_device.model.agent_request(owner, AGENT_RDOWN, line, 0);
+    if (!outcome.snoop || outcome.snoop_opcode != SNP_INV) fail($sformatf("bench: %s: the model predicts no SnpInv", what));
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(SNP_INV);
+    snoops = u_device.snoops_seen;
+    set_agent(owner, 0, line & ~mask_of(12), 1, 1, 0, 1, 0, 16'h0032);
+    enable_agents(4'(1 << owner));
+    wait_agents_done(4'(1 << owner), 100);
+    u_device.wait_idle(2000, what);
+    enable_agents(4'h0);
+    if (u_device.snoops_seen - snoops != 1) begin
+      fail($sformatf("%s: agent %0d RdOwn sent %0d snoops, expected one SnpInv", what, owner, u_device.snoops_seen - snoops));
+    end
+
+    // the owner holds M at version 1
+    bisnp_op(BISNP_CUR, line, int'(BIRSP_E));
+    if (u_device.model.version(line) != 1) fail($sformatf("bench: %s: the model does not give version 1", what));
+    device_op(D2H_RDSHARED, line);
+    $display("%s: agent %0d at S beside the device, agent %0d RdOwn sent one SnpInv", what, reader, owner);
+  endtask
+
+  // A DirtyEvict while a victim snoop of its line is open. The device holds
+  // L in E and has written it when a miss into the full set takes L's way,
+  // so L moves into a victim entry with a SnpInv, which waits at h2d_req.
+  // The device sends DirtyEvict L before it sees the snoop. The host must
+  // hold the eviction until the victim's RspIFwdM and data have freed the
+  // entry. L is then a miss, so the eviction gets GO_WritePull, its data
+  // must be bogus and is no error, and L reads back at version 0.
+  task automatic race_victim_evict();
+    wait_sweep();
+    configure_standard(0, 0);
+    victim_evict_round(0, 0);
+    victim_evict_round(1, 1);
+    final_checks(1);
+  endtask
+
+  task automatic victim_evict_round(int bank, bit data_first);
+    localparam longint HELD = 64'h7FFF_FFFF_FFFF;
+    line_t set_lines [5];
+    line_t line;
+    string what;
+    int seq;
+    int uqid;
+    int snoops;
+    int waited;
+    longint rsp_edge;
+    longint data_edge;
+    longint go_edge;
+
+    for (int t = 0; t < 5; t++) set_lines[t] = DEVICE_BASE | 46'h058 | line_t'(bank) | (line_t'(t) << 9);
+    line = set_lines[0];
+    what = $sformatf("DirtyEvict behind the victim SnpInv of %012h", line);
+
+    // L in E and written, then three device lines fill the set
+    device_op(D2H_RDOWN, line);
+    u_device.dlines[line].dirty = 1;
+    for (int t = 1; t < 4; t++) device_op(D2H_RDSHARED, set_lines[t]);
+
+    // The round-robin pointer is at way 0 after the reset and every way is
+    // held, so the miss must take L's way.
+    u_device.ready_low[0] = 1;
+    void'(u_device.issue(D2H_RDSHARED, set_lines[4]));
+    for (waited = 0; waited < 300 && h2d_req_valid !== 1'b1; waited++) @(negedge core_clk);
+    if (u_device.expected_snoops.size() != 1 || u_device.expected_snoops[0] != line) begin
+      fail($sformatf("bench: %s: the model does not take the line as the victim", what));
+    end
+    if (h2d_req_valid !== 1'b1 || h2d_req_opcode != SNP_INV || h2d_req_addr != line) begin
+      fail($sformatf("%s: no victim SnpInv of the line offered at h2d_req within 300 cycles", what));
+      u_device.ready_low[0] = 0;
+      u_device.wait_idle(3000, what);
+      return;
+    end
+    uqid = int'(h2d_req_uqid);
+
+    // the eviction is taken and held while the snoop waits at the port
+    u_device.record_edges = 1;
+    seq = u_device.issue(D2H_DIRTYEVICT, line);
+    repeat (100) @(negedge core_clk);
+    if (!u_device.taken_edge_of.exists(seq)) fail($sformatf("%s: DirtyEvict not taken in 100 cycles", what));
+    victim_pull_held(what, seq, uqid, "its SnpInv to be taken");
+
+    // the snoop reaches the device, whose answer is held
+    u_device.hold_snoops = 1;
+    snoops = u_device.snoops_seen;
+    u_device.ready_low[0] = 0;
+    repeat (100) @(negedge core_clk);
+    if (u_device.snoops_seen == snoops || !u_device.last_answer.exists(line) || u_device.last_answer[line] != RSP_IFWDM) begin
+      fail($sformatf("bench: %s: the device did not take the SnpInv and answer RspIFwdM", what));
+    end
+    victim_pull_held(what, seq, uqid, "RspIFwdM and data");
+
+    // one part of the answer, then the other
+    if (data_first) u_device.retime_answer(12'(uqid), '0, HELD, u_device.edge_count + 1);
+    else u_device.retime_answer(12'(uqid), '0, u_device.edge_count + 1, HELD);
+    repeat (100) @(negedge core_clk);
+    if (data_first) victim_pull_held(what, seq, uqid, "RspIFwdM");
+    else victim_pull_held(what, seq, uqid, "data");
+    u_device.retime_answer(12'(uqid), '0, u_device.edge_count + 1, u_device.edge_count + 1);
+    for (waited = 0; waited < 100 && u_device.uqids[uqid].busy; waited++) @(negedge core_clk);
+    rsp_edge = u_device.last_rsp_edge;
+    data_edge = u_device.last_data_edge;
+    u_device.hold_snoops = 0;
+    u_device.wait_requests(2000, what);
+    go_edge = u_device.go_edge_of.exists(seq) ? u_device.go_edge_of[seq] : 0;
+    u_device.wait_idle(2000, what);
+    u_device.record_edges = 0;
+    $display("%s: RspIFwdM at edge %0d, data at %0d, GO_WritePull at %0d", what, rsp_edge, data_edge, go_edge);
+    if (go_edge <= rsp_edge || go_edge <= data_edge) begin
+      fail($sformatf("%s: GO_WritePull at edge %0d, expected after the victim's RspIFwdM at %0d and data at %0d", what,
+                     go_edge, rsp_edge, data_edge));
+      u_device.dump_trace(line, 1);
+    end
+
+    // L left the directory, so it reads back at version 0
+    if (u_device.model.tracked(line)) fail($sformatf("bench: %s: the model still tracks the line", what));
+    device_op(D2H_RDCURR, line);
+    device_op(D2H_RDSHARED, line);
+  endtask
+
+  // the DirtyEvict must have no GO while the victim entry waits
+  function automatic void victim_pull_held(string what, int seq, int uqid, string waiting);
+    if (u_device.go_edge_of.exists(seq)) begin
+      fail($sformatf("%s: GO_WritePull at edge %0d, while the victim entry (UQID %0d) still waited for %s", what,
+                     u_device.go_edge_of[seq], uqid, waiting));
+      u_device.dump_trace('0, 0);
+    end
+  endfunction
 
   // --------------------------------------------------------------------
   // random: the workload mix under heavy back-pressure, idle gaps, late

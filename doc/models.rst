@@ -279,8 +279,7 @@ expects good data from a DirtyEvict that finds the device at S, ends:
    Assertion failed: bogus flag not as expected
 
 The broken rule, the check that catches it and the shortest trace found
-are listed here, with the bench run that drives the case. Two of the cases
-are not driven by any run.
+are listed here, with the bench run that drives the case.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +305,7 @@ are not driven by any run.
      - single writer
      - device RdShared, then agent Read is granted E while GO-S is on its
        way
-     - none
+     - ``test=races``
    * - a pull that expects bogus data sets busy
      - busy only with an entry
      - a victim snoop takes M data from the device while its DirtyEvict
@@ -327,7 +326,7 @@ are not driven by any run.
      - second entry for the line
      - the line is taken as a victim from a device at E, the device writes
        and sends DirtyEvict, which is taken while the victim entry is open
-     - none (``test=random`` may meet it by chance)
+     - ``test=races``
    * - the retirement pass does not apply RspSFwdM data
      - current reads (agent)
      - agent Read snoops a device in M, which answers RspSFwdM, and the
@@ -355,6 +354,18 @@ The runs drive the ports as follows:
   of the line returns the next version. In a second case the SnpInv of an
   agent RdOwn is held while the device sends CleanEvict of the line, and
   the host must take the answer and then send the eviction's GO.
+  In a third case agent 0 reads a line that the device has read with
+  RdShared, once after the GO-S has been taken and once, on another line
+  and from agent 1, while the GO-S waits at h2d_rsp. The agent must get S
+  and the device no snoop, so a BISnpCur of the line gets BIRspS. An agent
+  RdOwn must then send exactly one SnpInv, and the line reads back at
+  version 1. In a fourth case a miss into a full set takes the way of a
+  line that the device holds dirty in E, and the device sends DirtyEvict of
+  the line while the victim SnpInv waits at h2d_req. The eviction must get
+  no GO while the snoop waits, while its answer is held, and while only the
+  RspIFwdM or only the data has arrived (one order in each bank). It then
+  misses, gets GO_WritePull with bogus data that logs nothing, and the line
+  reads back at version 0, as every line that has left the directory does.
 - ``test=agents``: h2d_rsp_ready is held low while a GO-S waits, and an
   agent RdOwn of the line sends SnpInv. The SnpInv must not appear on
   h2d_req before the GO is taken.
@@ -368,9 +379,8 @@ The runs drive the ports as follows:
 - ``test=workload``: the device-own, dirty-evict and device-read streams
   read every line back at the version that the trace predicts.
 
-No run has an agent Read of a line that only the device holds in S, and
-none sends a DirtyEvict on purpose while a victim snoop of its line is
-open.
+Every case in the table is driven on purpose by the run that its row
+names, in the form that the list above gives.
 
 Pipeline model
 --------------

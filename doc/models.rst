@@ -311,7 +311,8 @@ are listed here, with the bench run that drives the case.
      - a victim snoop takes M data from the device while its DirtyEvict
        waits, the DirtyEvict then finds the device at I, and the bogus data
        frees the entry but leaves busy set
-     - ``test=victims`` (a pull at E, not a bogus one)
+     - ``test=races`` (the DirtyEvict behind a victim snoop), and
+       ``test=victims`` for a pull at E
    * - the device holds a snoop while its BISnp is outstanding
      - deadlock, and liveness when deadlock detection is off
      - agent Read sends SnpData to a device at E, the device sends

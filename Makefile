@@ -72,11 +72,12 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp
 synth: $(RESULTS)/1_synth.v
 
 # Cells, flops and area by unit, from a synthesis with the flow's mapping
-# that keeps the units apart. The pending table is synthesized at the
+# that keeps the units apart. It follows synthesis's stamp, which covers the
+# RTL, the settings and the don't-use list. The pending table is synthesized at the
 # design's entry count and at 32 entries for its size per entry.
 UNIT_SIZE := $(abspath $(BUILD)/unit_size)
 UNIT_ENTRIES := 40 32
-$(UNIT_SIZE)/%/unit_stat.json: $(BUILD)/platform/macros.mk $(RTL) flow/config.mk scripts/unit_size.tcl
+$(UNIT_SIZE)/%/unit_stat.json: $(RESULTS)/1_synth.stamp scripts/unit_size.tcl
 	rm -rf $(UNIT_SIZE)/$*
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) WORK_HOME=$(UNIT_SIZE)/$*/orfs \
 		SYNTH_SCRIPT=$(abspath scripts/unit_size.tcl) VERILOG_TOP_PARAMS="PENDING_ENTRIES $*" \

@@ -188,6 +188,54 @@ most of the routing time and scale with what pass 0 leaves, so the trial
 gives no reason to expect a shorter route. The flow keeps run 12's
 settings.
 
+Run 16: OA211x2 and AO221x1 out of mapping
+------------------------------------------
+
+Run 16 (:doc:`run16`) kept both masters out of synthesis and repair and
+routed the whole die on 14 threads. After the new hold margins, its
+global-route database also holds 15,229 hold buffers against run 12's
+9,534. Pass 0 ended with as many markers as run 12's::
+
+  [INFO DRT-0199]   Number of violations = 26221.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0    893      0    403      0    329      0     56      0      8      0      0
+  Metal Spacing       86    573      0   2192      0   1143      0    382      0     50      0      7
+  Recheck              3   2862      0   2036      0    798      0    228      0     28      0      3
+  Short                0   1554     78    872     14    922     59    499     10    110      3      5
+  eolKeepOut           0   5583      0   1352      0   1504      0    243      0     27      0      0
+  [INFO DRT-0267] cpu time = 08:40:57, elapsed time = 00:39:52, memory = 27321.89 (MB), peak = 30550.40 (MB)
+
+.. list-table:: Pass 0 of the whole die, 14 threads
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 16
+   * - violations after pass 0
+     - 26,139
+     - 26,221
+   * - M2 end-of-line keep-out
+     - 7,437
+     - 5,583
+   * - M2 end-of-line, short
+     - 1,163, 1,684
+     - 893, 1,554
+   * - M3 and M4 spacing, short
+     - 2,839, 1,502
+     - 3,335, 1,794
+   * - wire after pass 0
+     - 739,391 um
+     - 798,570 um
+   * - pass-0 time, peak memory
+     - 42 min 22 s, 28.9 GB
+     - 39 min 52 s, 30.6 GB
+
+The M2 end-of-line markers fell by a quarter, as the pin-access finding
+predicted, but M3 and M4 gained about as many, along with 8% more wire.
+The cut from the two masters is therefore real but small, and it is eaten
+by the larger netlist that the hold margins made. Pass 0 alone does not
+reach the aim, and the time of the whole route is in :doc:`run16`.
+
 Open
 ----
 

@@ -71,26 +71,36 @@ global route against 3,351 in run 15), but at a price. Following each
 chain of hold buffers on the global-route database to its first load that
 is not a hold buffer gives:
 
-.. list-table:: Hold buffers of run 16's global-route database, by load
+.. list-table:: Hold buffers of the global-route database, by load
    :header-rows: 1
 
    * - load
-     - buffers
+     - run 12
+     - run 16
    * - scan input of the next flop in a chain
+     - 1,398
      - 6,528
    * - logic ahead of a register or SRAM
+     - 5,046
      - 5,584
    * - D input of a flop
+     - 2,623
      - 2,625
    * - SRAM input
+     - 433
      - 475
+   * - total, with the few that end in no buffer
+     - 9,534
+     - 15,229
 
-These are the 15,229 cells whose names mark them as hold buffers, 17 of
-which end in no buffer output. The two repairs report 11,178, and the
-difference was not traced. The scan chains, stitched flop to flop by location, take
-the largest share. Each shift path is a flop's output wired to its
-neighbour's scan input, so a uniform margin of 22 ps gives almost every one
-of them a buffer.
+These are the cells whose names mark them as hold buffers. In run 16 the
+two repairs report 11,178, and the difference was not traced. Nine tenths
+of the 5,695 buffers added since run 12 sit on the scan chains, which are
+stitched flop to flop by location. Each shift path is a flop's output
+wired to its neighbour's scan input, so a uniform margin of 22 ps gives
+almost every one of them a buffer. Those wires are short and local, so a
+smaller margin of their own would spare most of these buffers. That was
+not tried.
 
 SRAM clocks
 -----------

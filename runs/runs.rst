@@ -219,9 +219,21 @@ without fill.
      - 
      - 
 
+   * - 15
+     - as run 13, commit e577283, flow of run 14 without the padding
+     - global route, in hold repair when it was stopped
+     - +20.2 (after setup repair)
+     - 0
+     - -36.3 (before hold repair, 3,351 endpoints under 18 ps)
+     - 
+     - not routed
+     - 
+     - 
+     - 
+
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`handoff_readback` (run 12's hand-off views read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`handoff_readback` (run 12's hand-off views read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density

@@ -10,26 +10,23 @@ SRAM. The block is built flat on ASAP7 for 800 MHz.
 
 ![Run 12, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run12_final_layout.png)
 
-Not signed off. The RTL now meets every throughput goal of the
-specification on every kind of stream in the sign-off bench, but no
-routed database of this RTL exists yet, so the sign-off command has not
-judged its layout. The layout figures below come from run 12, an earlier
-RTL, whose SIGNOFF PASS no longer applies: on that RTL an eviction of a
-device-held line, and an agent request that snoops the device, took a
-request pass and a retirement pass through the directory, 4,000 cycles
-for 1,000 in one bank (goal 2,000). The RTL of today gives each such
-exchange one pass, with its final write in a write slot that no
-transaction uses (specification, "Write slots"). Run 13 took it to global
-route. Run 14 (`make signoff` from a clean checkout at commit 3d49d71,
-with padding in legalization) was stopped in the hold repair of global
-routing (`runs/run14.rst`), and run 15 (`make signoff` from a clean
-checkout at commit e577283) was in global routing when this was written.
+Not signed off. The RTL meets every throughput goal of the specification
+on every kind of stream in the sign-off bench, but no routed database of
+this RTL has yet been judged by the sign-off command. Run 16 (`make
+signoff` from a clean checkout at commit b8564f7) is the first full run
+of this RTL and flow (`runs/run16.rst`). The layout figures below come
+from run 12, an earlier RTL whose SIGNOFF PASS no longer applies: on it an
+eviction of a device-held line, or an agent request that snoops the
+device, took two passes through the directory, 4,000 cycles for 1,000 in
+one bank (goal 2,000). The RTL of today gives each such exchange one
+pass, with its final write in a write slot that no transaction uses
+(specification, "Write slots").
 
 ## Targets and results
 
 Bench figures are from the sign-off bench (`signoff run --only bench`) on
-the RTL of this commit. Run 13 is the RTL of commit c780731, whose logic
-is today's, at global route. Layout and sign-off figures marked run 12
+the RTL of this commit. Run 16 is today's RTL and flow (commit b8564f7)
+through placement and global route. Layout and sign-off figures marked run 12
 are from the RTL of commit 187f4ab, routed by the flow of commit d6c9836
 and taken through the ECO stage of commit d473e9a by `make signoff` at
 commit 70d3caa, with its sign-off run in `runs/signoff.csv`. Figures that
@@ -40,8 +37,8 @@ rest on the SRAMs' typical-only Liberty are estimates.
 | lookup latency | at most 4 cycles | 4 | sign-off bench, `test=workload` |
 | 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 (2,008 on run 12's RTL) | sign-off bench, `test=workload` |
 | 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 (4,000 on run 12's RTL) | sign-off bench, `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +19.7 ps at global route (run 13); +24.6 ps signed off (run 12) | flow report, run 13; sign-off `slack`, run 12 |
-| hold at SS and FF | slack of 0 or more | +27.3 and +10.1 ps at global route (run 13); +12.4 and +1.8 ps signed off (run 12) | flow report, run 13; sign-off `slack`, run 12 |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +7.3 ps at global route (run 16); +24.6 ps signed off (run 12) | flow report, run 16; sign-off `slack`, run 12 |
+| hold at SS and FF | slack of 0 or more | +41.8 and +11.7 ps at global route (run 16); +12.4 and +1.8 ps signed off (run 12) | flow report, run 16; sign-off `slack`, run 12 |
 | port registers within 60 ps of core_clk's mean arrival | SS, TT, FF | 40.1, 29.6, 24.7 ps (sign-off `clocks`); 39.5, 29.5, 24.7 ps (own script) | run 12 |
 | clock slew | at most 60 ps | 53.6 ps at TT, 0 of 12,969 clock pins over | sign-off `clocks`, run 12 |
 | data slew | at most 320 ps | 0 pins over; worst 317.6 ps at SS | sign-off `electrical`, run 12 |
@@ -51,14 +48,14 @@ rest on the SRAMs' typical-only Liberty are estimates.
 | power on the workload | | 42.7 mW, 33.9 mW of it in the SRAMs at TT (estimate) | sign-off `power`, run 12 |
 | DRC | no class of error beyond a stock block's | none beyond the stock blocks' 15 rules (64 of 320 windows) | sign-off `drc`, run 12 |
 | LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing`, run 12 |
-| starting utilization | 54% | 53.8% | floorplan's own count, run 13 |
+| starting utilization | 54% | 54.4% | floorplan's own count, run 16 |
 | outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | `flow/floorplan.tcl` |
-| withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn`, run 12 and run 13 |
+| withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn`, run 12 and run 16 |
 | scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift`, run 12 |
 | no control output unknown after reset | four-state run | pass | `make x-check`, RTL of this commit |
 | mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants`, RTL and bench of this commit |
 | coverage | 90% lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage`, RTL and bench of this commit |
-| placed instances | about 50,000 (the specification's estimate); planned about 79,000 from 65,394 synthesized cells (physical plan, "Core size") | 71,234 placed (run 13); 80,997 routed without fill (run 12) | flow report, run 13; `make slvt-share`, run 12 |
+| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,564 synthesized cells (physical plan, "Core size") | 69,916 placed before the clock tree (run 16); 80,997 routed without fill (run 12) | flow report, run 16; `make slvt-share`, run 12 |
 
 ## Status
 
@@ -81,68 +78,52 @@ frozen outline starts at 53.8% (physical plan, "Core size").
 
 Open and weak points:
 
-- No routed database of the RTL of today, so no sign-off verdict, layout
-  figures or own-script results for it. Run 14 stopped in global routing:
-  the clock tree's hold repair stopped after 409 buffers (run 13's took
-  1,421), and global routing's repair then met 2,899 endpoints under the
-  18 ps hold margin and did not finish its first iteration in 50 minutes
-  on one thread. Run 15, without the padding, stopped its tree-step hold
-  repair at the same point, so the cause is not the padding; it was not
-  found.
-- The release and its hand-off set wait for the run that closes the
-  block. `make handoff` has only been tried on run 12, whose views were
-  read back at SS only.
+- No sign-off verdict on the RTL of today. Run 16 met its repair margins
+  at global route (setup +7.3 ps at SS, hold +11.7 ps at FF, no
+  overflow) and was in detailed routing when this was written.
+- The hold margins that keep 5 ps after routing (physical plan, "Repair
+  margins") cost about 5,700 more hold buffers than run 12 had, nine
+  tenths of them on the scan chains' shift paths, whose wires are short.
+  A margin of their own for those paths was not tried.
+- Detailed routing still takes about as long as run 12's 3 h 36 min on 14
+  threads, and its first pass needs over 30 GB. Keeping OA211x2 and
+  AO221x1 out of mapping cut the M2 end-of-line markers of the first pass
+  by a quarter, but the larger netlist left as many markers in all
+  (26,221 against 26,139, `runs/routing_time.rst`). The aim of about 1.5
+  hours is not reached.
+- The ECO stage answers setup and hold by threshold swaps, which need no
+  routing, and raises hold to 5 ps that way. Its routing of changed nets
+  on a cut-down copy of the die still ends with one M2 short on its test
+  patch, so repairs that need routing are kept for sign-off misses only
+  (`runs/eco_stage.rst`).
+- Register selects with wide fanout remain in the RTL: the pending
+  table's event valid and S3's bank bit lead the worst paths after
+  placement in run 16, and the arbiter's round-robin pointer led them in
+  run 13 (`runs/fanout_placement.rst`).
 - Streams of exchanges that wait for the device on one line or one set
   are bounded by the protocol, not by the pipeline: a set has at most
   four open exchanges, one per way, so such a stream runs at four per
   device round trip. The specification exempts them from the throughput
   goals (specification, "Verification figures").
-- The design places about 71,000 to 81,000 instances against the
-  specification's estimate of 50,000 (physical plan, "Core size", gives
-  the corrected plan by unit).
+- The design places about 70,000 instances before the clock tree and
+  about 81,000 after repair, against the specification's estimate of
+  50,000 (physical plan, "Core size", gives the plan by unit).
 - One mutant survives the sign-off mutant run: the pending table's clock
   gate held open by its test enable. Nothing changes at the ports, and the
   sign-off bench may not look inside the design, so that run cannot catch
   it. `make test` runs every bench run under an idle clock check that
   does: with that gate forced open, the workload run fails and names it
   (specification, "Idle clock check").
-- Register selects with wide fanout remain in the RTL: the arbiter's
-  round-robin pointer (run 13's worst path at global route, 13 of its 21
-  stages buffers, with its launch clock 174 ps after the capture clock),
-  the bank bit of S3's address, the agents' region select and the pending
-  table's lookup index (`runs/fanout_placement.rst`, `runs/run13.rst`).
-- Run 12's thin margins (hold at FF +1.8 ps, data slew at SS 317.6 ps of
-  320) led to new global-route margins of 18 ps of hold and 35% of slew,
-  derived to keep 5 ps and 288 ps after routing (physical plan, "Repair
-  margins"). No run has yet routed with them. With 18 ps, global
-  routing's hold repair starts from about 3,000 endpoints (2,899 in run
-  14, 3,351 in run 15) against run 13's 82 at 10 ps, and in run 14 it
-  did not finish its first iteration in 50 minutes, so the margin may
-  have to come down or the repair be given the time.
-- Detailed routing takes 3 h 36 min on 14 threads, about four times what
-  the sign-off command's notes give for a block of this size, and its
-  first pass needs more than 24 GB on 8 threads as on 14. That pass leaves
-  about 26,000 markers, which follow pin access on OA211x2 cells (a tenth
-  of the design) rather than placement density (`runs/routing_time.rst`).
-  One site of padding around every cell made the pass faster on three
-  windows of the die but left 18% more markers, so the flow dropped it
-  again. Keeping OA211x2 and AO221x1 out of mapping would take the
-  starting utilization to 54.43%; it has not been placed or routed.
-- The ECO stage's routing took the whole die in runs 9 and 12, because
-  the router's first pass loads every routed net of every tile. The stage
-  now routes its changed nets on a cut-down copy of the die, but on its
-  test patch (42 nets) that routing ended with one short on M2 that it
-  could not clear, so the stage still answers a setup miss first by swaps
-  that need no routing, and repairs only sign-off misses.
 - The rtl check on run 12 proved 13,801 of 13,839 registers' next states;
   38 compare points rested on 20,000 random cycles only. The sign-off DRC
   deck ran on 64 of the die's 320 windows, as the command draws them.
-- CI (`.ci/run`) passed at commit e577283 in 23 min 26 s and at commit
-  0402390 in 26 min, each while run 15 shared the machine, over the 20
-  aimed at. Its longest branch
-  is synthesis, 8.6 minutes of global placement on 8 threads and 10.9
-  minutes of early sign-off, of which the shift mode's constraint audit
-  takes most.
+- CI (`.ci/run`) takes about 21 minutes on an idle machine (1,278 s at
+  its last landing), over the 20 aimed at. Its longest branch is
+  synthesis, global placement and the early sign-off run, whose shift
+  mode constraint audit takes most of its 10 minutes.
+- The hand-off set and its read-back (now at SS, TT and FF) have been
+  tried on run 12's database only (`runs/handoff_readback.rst`), and
+  release 1.0 waits for a signed-off run.
 
 ## Building
 

@@ -119,4 +119,74 @@ into the flow.
 Detailed routing
 ----------------
 
-To be completed.
+Detailed routing on 14 threads ended clean in 2 h 57 min, against 3 h 36 min
+for run 12, with 796,545 um of wire and 973,012 vias. Its peak memory was
+35.9 GB. The first pass left as many markers as run 12's, and the later
+passes cleared them faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - run 12 markers
+     - run 12 time
+     - run 16 markers
+     - run 16 time
+   * - 0
+     - 26,139
+     - 42 min
+     - 26,221
+     - 40 min
+   * - 1
+     - 4,197
+     - 69 min
+     - 4,585
+     - 56 min
+   * - 2
+     - 3,164
+     - 55 min
+     - 3,730
+     - 45 min
+   * - 3
+     - 91
+     - 30 min
+     - 118
+     - 26 min
+   * - 4 and later
+     - 8, 8, 0
+     - 19 min
+     - 2, 0
+     - 11 min
+
+:doc:`routing_time` compares the first pass by layer. The aim of about 1.5
+hours is not reached.
+
+The routing stage ran in a clean checkout of commit b8564f7. Once it had
+written its database, ``make`` was stopped during extraction, the checkout
+was brought to commit d88fa9b, and ``make signoff`` was started again in
+the same build folder. Between the two commits only the ECO stage
+(``flow/eco.tcl``, ``flow/eco_swaps.tcl`` and its inputs in the Makefile),
+the hand-off read-back scripts and the testbench changed, so every stage
+before the ECO kept its stamp and was not run again, as a clean checkout
+of d88fa9b would have built it on the same thread counts. The ECO stage
+and everything after it ran with the flow of d88fa9b.
+
+Extraction and ECO
+------------------
+
+The routed and extracted database lost 31.7 ps of setup against global
+route and kept 5.8 ps of hold at FF::
+
+  routed: setup -24.4 ps, hold slow 34.8 ps, hold fast 5.8 ps, worst slew 315.6 ps
+  routed: 0 slew and 0 capacitance limits missed
+  setup threshold pass 1, 123 cells to SLVT: setup -5.1 ps, hold slow 34.8 ps, hold fast 5.8 ps, worst slew 315.6 ps
+  setup threshold pass 2, 13 cells to SLVT: setup 2.1 ps, hold slow 34.8 ps, hold fast 5.8 ps, worst slew 315.6 ps
+  met by 136 threshold swaps in place; the routing is unchanged
+  clock network: 0 clock cells and 0 clock nets changed
+
+Hold at FF met the flow's routed target of 5 ps before the ECO, so the
+hold swaps had nothing to do. The worst data slew, 315.6 ps, meets the
+320 ps limit but not the flow's own target of 288 ps, so the 35% slew
+margin at global route was not enough. Setup lost more than the 20 ps
+margin, because the hold repair at global route had already taken setup
+from +20.3 to +7.3 ps before routing.

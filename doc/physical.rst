@@ -604,8 +604,14 @@ added 18 buffers and resized 2 cells, and its routing ended with one short
 on M2 that it could not clear (see the ECO stage below). Until it ends
 clean, the stage repairs only misses of the sign-off limits.
 
-The new global-route margins have not yet been through a full run, so
-the 5 ps and 288 ps targets are derived, not measured.
+Run 16 is the first full run with these margins (:doc:`../runs/run16`).
+Its routed and extracted database, before the ECO stage, kept 5.8 ps of
+hold at FF, so the hold target is met. Its worst data slew at SS was
+315.6 ps, under the 320 ps limit but over the 288 ps target, so the slew
+margin of 35% is not enough and stays open. Setup fell from +7.3 ps at
+global route to -24.4 ps, more than the 20 ps margin, because the hold
+repair at global route had already spent 13 ps of it. The ECO stage met
+setup with 136 threshold swaps and no routing.
 
 Modes
 ~~~~~

@@ -190,3 +190,29 @@ hold swaps had nothing to do. The worst data slew, 315.6 ps, meets the
 margin at global route was not enough. Setup lost more than the 20 ps
 margin, because the hold repair at global route had already taken setup
 from +20.3 to +7.3 ps before routing.
+
+First sign-off and the sign-off view of the ECO
+-----------------------------------------------
+
+The sign-off command's first run on this database failed one check, by
+one endpoint::
+
+  FAIL  slack        32 of 33 items passed, 357 s
+          fail setup/func/SS: -0.009783 ns (at least 0), h2d_req_ready to u_egress.port_go_ahead[2]$_SDFF_PP0_/D; 1 of 26935 endpoints miss, by 0.009783 ns in all
+
+The ECO stage had read +2.1 ps there. The link inputs are budgeted from a
+reference pin at the registers' mean clock arrival, and that pin is chosen
+at the corners that a session has loaded. The ECO stage loads the slow and
+fast corners, sign-off the slow corner alone, and the two chose pins 67 ps
+apart at this capture register. The hand-off read-back, which loads one
+corner, gave the same -9.8 ps as sign-off.
+
+The first sign-off run was stopped, and a stage was added after the ECO
+(``flow/eco_view.tcl``, commit e5299b2) that loads the slow corner and the
+func mode as sign-off does and meets what is left by the same threshold
+swaps. ``make signoff`` was started again in the same checkout, brought to
+that commit, and ran from the new stage on::
+
+  eco_view: after the ECO stage: setup -9.8 ps, hold 34.8 ps at SS
+  eco_view: pass 1, 11 cells to SLVT: setup 2.1 ps, hold 34.8 ps at SS
+  11 threshold swaps; clock network: 0 clock cells and 0 clock nets changed

@@ -729,14 +729,20 @@ inputs (database, scripts, constraints, macro set) changes.
      - fillers and decaps of each threshold voltage, detailed routing
    * - ECO
      - 5_3_eco.odb
-     - on the extracted routed database, where setup, the ECO's hold or
-       slew target or a capacitance limit is missed. The clock network is
-       never edited (below). A setup miss alone is first answered in place
-       by SLVT swaps of the data cells on the failing paths, each checked
-       for the same outline and pin shapes, so no router runs; a pass that
-       takes hold below 1 ps is taken back. Otherwise: repair, fillers
-       taken out only around new and resized cells, and the changed nets
-       routed again on a cut-down copy of the die
+     - on the extracted routed database, where setup, slew or a
+       capacitance limit is missed or hold is under 5 ps. The clock
+       network is never edited (below). Timing is first answered in place
+       by threshold swaps of the data cells on the paths, SLVT for setup
+       and one flavour slower for hold, each checked for the same outline
+       and pin shapes, so no router runs; a round that costs the other
+       check its margin is taken back. Otherwise: repair, fillers taken
+       out only around new and resized cells, and the changed nets routed
+       again on a cut-down copy of the die
+   * - ECO, sign-off view
+     - 5_4_eco_view.odb
+     - the slow corner and the func mode alone, as sign-off loads them, so
+       that the port budgets count from the same reference pin; setup
+       misses left there are met by the same SLVT swaps
    * - final
      - 6_final.odb, .def, .v, .gds, .spef
      - port nets named after their ports, database and DEF written before

@@ -216,3 +216,30 @@ that commit, and ran from the new stage on::
   eco_view: after the ECO stage: setup -9.8 ps, hold 34.8 ps at SS
   eco_view: pass 1, 11 cells to SLVT: setup 2.1 ps, hold 34.8 ps at SS
   11 threshold swaps; clock network: 0 clock cells and 0 clock nets changed
+
+Sign-off
+--------
+
+The second sign-off run met slack at every mode and corner (setup +2.1 ps
+at SS in func mode, hold +5.8 ps at FF) and failed the clock check::
+
+  FAIL  clocks       7 of 10 items passed, 1533 s
+          fail port_skew/func/SS/core_clk: 0.071497 ns (at most 0.0625), h2d_data_payload[268]$_SDFF_PP0_/CLK at 0.4602, mean 0.5317; 141 of 1154 port registers over
+          fail slew/func/TT: 101.81 ps (at most 60), u_dir_pipe.history_tag_match$_DFF_P_/CLK; 1 of 13073 pins over
+          fail slew/shift/TT: 101.81 ps (at most 60), u_dir_pipe.history_tag_match$_DFF_P_/CLK; 1 of 13073 pins over
+
+``make clock-skew`` agrees: the port registers lie -72.4 to +34.2 ps from
+core_clk's mean arrival at SS (run 12: -39.5 to +38.0 ps), with the egress
+payload registers on the north edge earliest, and within 60 ps at TT and
+FF (52.3 and 41.6 ps).
+
+The slow clock pin has a cause that can be read off the database. The
+register ``u_dir_pipe.history_tag_match`` stands at y = 25.1 um, 105 um south
+of the other twelve registers of its leaf net (S3's address and slot
+registers near y = 130 um), and global route's repair put a long-wire
+buffer (``wire23994``, BUFx16f) on that clock net. The register was moved
+that far by a legalization after the tree was built, which allows 500
+sites and 300 rows of displacement. The early port registers were not
+traced further. Both are misses of the clock tree and its legalization,
+which the ECO may not touch, so they need a change of the tree step and a
+new run.

@@ -6,9 +6,12 @@ carries two copies, one per x16 test port. Link ingress enters on the west
 edge, link egress leaves on the north edge, management, clocks and resets
 sit on the south edge, and the test ports on the east edge. This note
 gives the chip team what it needs to place, connect, time, power and test
-the copies. Layout figures come from run 12 (the RTL of commit 187f4ab)
-and will change when the block is built again, so each is marked with its
-run.
+the copies. The hand-off of release 1.0 is run 16 (:doc:`releases`).
+Several layout figures below still come from run 12 (the RTL of commit
+187f4ab), and each is marked with its run. Run 16's own figures are in
+its record and in the release note: IR drop 1.20% (8.4 mV), workload power
+42.7 mW at TT, and core_clk's mean arrival at the registers 531.7 ps (SS),
+385.0 ps (TT) and 304.2 ps (FF).
 
 Outline and placement
 ---------------------

@@ -231,6 +231,18 @@ without fill.
      - 
      - 
 
+   * - 16
+     - commit b8564f7, flow of commit e5299b2, release 1.0
+     - sign-off: FAIL on clocks and rtl
+     - +2.1
+     - 0
+     - +5.8
+     - none
+     - clean
+     - 85,103
+     - 12,700
+     - 64.1%
+
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
 :doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`handoff_readback` (run 12's hand-off views read

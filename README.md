@@ -8,54 +8,57 @@ payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
 SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-![Run 12, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run12_final_layout.png)
+![Run 16, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run16_final_layout.png)
 
-Not signed off. The RTL meets every throughput goal of the specification
-on every kind of stream in the sign-off bench, but no routed database of
-this RTL has yet been judged by the sign-off command. Run 16 (`make
-signoff` from a clean checkout at commit b8564f7) is the first full run
-of this RTL and flow (`runs/run16.rst`). The layout figures below come
-from run 12, an earlier RTL whose SIGNOFF PASS no longer applies: on it an
-eviction of a device-held line, or an agent request that snoops the
-device, took two passes through the directory, 4,000 cycles for 1,000 in
-one bank (goal 2,000). The RTL of today gives each such exchange one
-pass, with its final write in a write slot that no transaction uses
-(specification, "Write slots").
+Release 1.0 is run 16, and it is not signed off. `make signoff` at
+commit e5299b2 gives SIGNOFF FAIL on two of the sign-off command's 27
+checks, both listed in `signoff/pending`:
+
+- `clocks`: the link port registers spread 71.5 ps around core_clk's mean
+  arrival at SS (62.5 ps allowed), and one register's clock pin has a
+  slew of 101.8 ps at TT (60 ps allowed), because it was legalized 105 um
+  from its leaf net after the clock tree was built.
+- `rtl`: 789 registers of the RTL have no partner in the netlist, so 384
+  outputs and 3,610 registers' next states are not proven against the
+  RTL. The command reports that every difference comes through those
+  registers, which synthesis recoded. The gate-level bench runs pass.
+
+Every other check passes: timing at every mode and corner (setup +2.1 ps
+at SS, hold +5.8 ps at FF), the bench with every throughput goal met,
+coverage, mutants, DRC, LVS, routing, IR drop, power and the die area.
+The run and the two misses are in `runs/run16.rst`.
 
 ## Targets and results
 
-Bench figures are from the sign-off bench (`signoff run --only bench`) on
-the RTL of this commit. Run 16 is today's RTL and flow (commit b8564f7)
-through placement and global route. Layout and sign-off figures marked run 12
-are from the RTL of commit 187f4ab, routed by the flow of commit d6c9836
-and taken through the ECO stage of commit d473e9a by `make signoff` at
-commit 70d3caa, with its sign-off run in `runs/signoff.csv`. Figures that
-rest on the SRAMs' typical-only Liberty are estimates.
+All figures are from run 16: the RTL of commit b8564f7, the flow of
+commit e5299b2, run by `make signoff` on 22 December 2026 (its record in
+`runs/run16.rst`, its sign-off figures in `runs/signoff.csv`). Figures
+that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| lookup latency | at most 4 cycles | 4 | sign-off bench, `test=workload` |
-| 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 (2,008 on run 12's RTL) | sign-off bench, `test=workload` |
-| 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 (4,000 on run 12's RTL) | sign-off bench, `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +7.3 ps at global route (run 16); +24.6 ps signed off (run 12) | flow report, run 16; sign-off `slack`, run 12 |
-| hold at SS and FF | slack of 0 or more | +41.8 and +11.7 ps at global route (run 16); +12.4 and +1.8 ps signed off (run 12) | flow report, run 16; sign-off `slack`, run 12 |
-| port registers within 60 ps of core_clk's mean arrival | SS, TT, FF | 40.1, 29.6, 24.7 ps (sign-off `clocks`); 39.5, 29.5, 24.7 ps (own script) | run 12 |
-| clock slew | at most 60 ps | 53.6 ps at TT, 0 of 12,969 clock pins over | sign-off `clocks`, run 12 |
-| data slew | at most 320 ps | 0 pins over; worst 317.6 ps at SS | sign-off `electrical`, run 12 |
-| SLVT share | at most 32% of cells | 4.59% (3,720 of 80,997 cells) | `make slvt-share`, run 12 |
-| standard-cell idle power | at most 15% of full load | 8.18% (1.002 mW against 12.247 mW at TT) | `make idle-power`, run 12 |
-| static IR drop | at most 3% per rail | 1.12% on VDD, 1.30% on VSS (fed at the M9 pins) | sign-off `ir`, run 12 |
-| power on the workload | | 42.7 mW, 33.9 mW of it in the SRAMs at TT (estimate) | sign-off `power`, run 12 |
-| DRC | no class of error beyond a stock block's | none beyond the stock blocks' 15 rules (64 of 320 windows) | sign-off `drc`, run 12 |
-| LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing`, run 12 |
-| starting utilization | 54% | 54.4% | floorplan's own count, run 16 |
-| outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | `flow/floorplan.tcl` |
-| withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn`, run 12 and run 16 |
-| scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift`, run 12 |
-| no control output unknown after reset | four-state run | pass | `make x-check`, RTL of this commit |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants`, RTL and bench of this commit |
-| coverage | 90% lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage`, RTL and bench of this commit |
-| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,564 synthesized cells (physical plan, "Core size") | 69,916 placed before the clock tree (run 16); 80,997 routed without fill (run 12) | flow report, run 16; `make slvt-share`, run 12 |
+| lookup latency | at most 4 cycles | 4 | sign-off `bench`, `test=workload` |
+| 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 | sign-off `bench`, `test=workload` |
+| 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 | sign-off `bench`, `test=workload` |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +2.1 ps | sign-off `slack` |
+| hold at SS and FF | slack of 0 or more | +34.8 and +5.8 ps | sign-off `slack` |
+| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | **71.5 ps at SS, missed** (141 of 1,154 registers over); own script 72.4, 52.3, 41.6 ps | sign-off `clocks`, `make clock-skew` |
+| clock slew | at most 60 ps | **101.8 ps at TT on one pin, missed** | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; worst 315.6 ps at SS in the flow's report | sign-off `electrical`, ECO stage |
+| RTL against the netlist | every output and register proven | **384 outputs and 3,610 registers not proven**, through 789 recoded registers | sign-off `rtl` |
+| SLVT share | at most 32% of cells | 5.59% | `make slvt-share` |
+| static IR drop | at most 3% per rail | 1.20% (8.4 mV) | sign-off `ir` |
+| power on the workload | | 42.7 mW, 34.5 mW of it in the SRAMs at TT (estimate) | sign-off `power` |
+| DRC | no class of error beyond a stock block's | none beyond the stock blocks' rules | sign-off `drc` |
+| LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing` |
+| starting utilization | 54% | 54.4% | floorplan's own count |
+| outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | sign-off `goals` |
+| withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
+| scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift` |
+| no control output unknown after reset | four-state run | pass | `make x-check` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
+| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 85,103 placed without fill, 64.1% of the core | sign-off `placement` |
 
 ## Status
 
@@ -64,66 +67,77 @@ review table's "Review of the final writes"), both Murphi models (`make
 model`, no error), the RTL, the testbench, which times every stream kind
 and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
-from synthesis to GDS with eight scan chains, the ECO stage, which now
-leaves the clock network alone and checks that it did, and the hand-off
-set (`make handoff RUN=...`), built and read back on run 12's final
-database (`runs/handoff_readback.rst`).
+from synthesis to GDS with eight scan chains, the ECO stages, which leave
+the clock network alone and check that they did, and the hand-off set.
 
 The RTL changed twice after its freeze. Commit 187f4ab served the sign-off
-rtl check (`runs/rtl_check.rst`). The final writes then answered the
-failing throughput figures, and with them the register file and egress
-lost the register-select fanout that made run 12's worst path
-(`runs/fanout_placement.rst`). The RTL synthesizes to 65,394 cells and the
-frozen outline starts at 53.8% (physical plan, "Core size").
+rtl check of run 12 (`runs/rtl_check.rst`). The final writes then answered
+the failing throughput figures, and with them the register file and
+egress lost the register-select fanout that made run 12's worst path
+(`runs/fanout_placement.rst`).
+
+## Release 1.0
+
+Release 1.0 is the hand-off of run 16, tagged `v1.0`. Its design and flow
+are those of commit e5299b2, and the commits after it up to the tag change
+only documents and records. It is not signed off (see the top of this
+file and `doc/releases.rst`). `make signoff` in a clean checkout rebuilds
+it, and `make handoff RUN=run16` then collects the set into
+`build/handoff/`: routed database (ODB, DEF), GDS, LEF, Liberty at SS, TT
+and FF, the logical and physical netlists, SPEF at each corner, the func
+and shift SDC, the pin order, the rebank note and the integration notes,
+with a manifest of sizes and SHA-256 sums. `make handoff-check` reads the
+views back (`runs/handoff_readback.rst`). The release run of the sign-off
+command (`signoff run --release`) was not made, since two checks fail.
 
 Open and weak points:
 
-- No sign-off verdict on the RTL of today. Run 16 met its repair margins
-  at global route (setup +7.3 ps at SS, hold +11.7 ps at FF, no
-  overflow) and was in detailed routing when this was written.
+- The two sign-off misses above. The port registers need the clock tree
+  step to balance them against the mean arrival, and the far register
+  needs the legalization after the tree to keep registers near their leaf
+  nets. The rtl check needs synthesis to keep the recoded registers'
+  names or a [[retimed]] list. Both need a new run.
+- The ECO stage read the link inputs' budgets from another reference pin
+  than sign-off, because it loads two corners, and missed one input path
+  by 9.8 ps. A stage that loads the slow corner alone, as sign-off does,
+  now meets such paths (`runs/run16.rst`).
 - The hold margins that keep 5 ps after routing (physical plan, "Repair
   margins") cost about 5,700 more hold buffers than run 12 had, nine
   tenths of them on the scan chains' shift paths, whose wires are short.
-  A margin of their own for those paths was not tried.
-- Detailed routing still takes about as long as run 12's 3 h 36 min on 14
-  threads, and its first pass needs over 30 GB. Keeping OA211x2 and
-  AO221x1 out of mapping cut the M2 end-of-line markers of the first pass
-  by a quarter, but the larger netlist left as many markers in all
-  (26,221 against 26,139, `runs/routing_time.rst`). The aim of about 1.5
-  hours is not reached.
-- The ECO stage answers setup and hold by threshold swaps, which need no
-  routing, and raises hold to 5 ps that way. Its routing of changed nets
-  on a cut-down copy of the die still ends with one M2 short on its test
-  patch, so repairs that need routing are kept for sign-off misses only
-  (`runs/eco_stage.rst`).
+  A margin of their own for those paths was not tried. The slew margin
+  left 315.6 ps after routing, over the flow's own 288 ps target.
+- Detailed routing took 2 h 57 min on 14 threads (run 12: 3 h 36 min),
+  with a first pass that needs over 30 GB. Keeping OA211x2 and AO221x1 out
+  of mapping cut the first pass's M2 end-of-line markers by a quarter, but
+  the larger netlist left as many markers in all (`runs/routing_time.rst`).
+  The aim of about 1.5 hours is not reached.
+- The ECO stage's routing of changed nets on a cut-down copy of the die
+  still ends with one M2 short on its test patch, so repairs that need
+  routing are kept for sign-off misses only (`runs/eco_stage.rst`). Run 16
+  needed none.
 - Register selects with wide fanout remain in the RTL: the pending
   table's event valid and S3's bank bit lead the worst paths after
-  placement in run 16, and the arbiter's round-robin pointer led them in
-  run 13 (`runs/fanout_placement.rst`).
+  placement in run 16 (`runs/fanout_placement.rst`).
 - Streams of exchanges that wait for the device on one line or one set
   are bounded by the protocol, not by the pipeline: a set has at most
   four open exchanges, one per way, so such a stream runs at four per
   device round trip. The specification exempts them from the throughput
   goals (specification, "Verification figures").
-- The design places about 70,000 instances before the clock tree and
-  about 81,000 after repair, against the specification's estimate of
-  50,000 (physical plan, "Core size", gives the plan by unit).
+- The design places 85,103 instances against the specification's
+  estimate of 50,000 (physical plan, "Core size", gives the plan by unit).
 - One mutant survives the sign-off mutant run: the pending table's clock
-  gate held open by its test enable. Nothing changes at the ports, and the
-  sign-off bench may not look inside the design, so that run cannot catch
-  it. `make test` runs every bench run under an idle clock check that
-  does: with that gate forced open, the workload run fails and names it
-  (specification, "Idle clock check").
-- The rtl check on run 12 proved 13,801 of 13,839 registers' next states;
-  38 compare points rested on 20,000 random cycles only. The sign-off DRC
-  deck ran on 64 of the die's 320 windows, as the command draws them.
-- CI (`.ci/run`) takes about 21 minutes on an idle machine (1,278 s at
-  its last landing), over the 20 aimed at. Its longest branch is
-  synthesis, global placement and the early sign-off run, whose shift
-  mode constraint audit takes most of its 10 minutes.
-- The hand-off set and its read-back (now at SS, TT and FF) have been
-  tried on run 12's database only (`runs/handoff_readback.rst`), and
-  release 1.0 waits for a signed-off run.
+  gate held open by its test enable. `make test` runs every bench run
+  under an idle clock check that catches it (specification, "Idle clock
+  check").
+- The sign-off DRC deck runs on a sample of the die's windows, as the
+  command draws them.
+- Standard-cell idle power (`make idle-power`) had not finished on run 16
+  when the release was written, so its figure is run 12's (8.18% of full
+  load, against 15%).
+- CI (`.ci/run`) took 21 min 24 s at its last run, beside run 16's
+  sign-off, over the 20 minutes aimed at. Its longest branch is synthesis,
+  global placement and the early sign-off run, whose shift mode constraint
+  audit takes most of its 10 minutes.
 
 ## Building
 
@@ -158,6 +172,7 @@ folder; make it a link to a roomy disk before a full run.
 - `doc/physical.rst`: floorplan, clocking, budgets and the flow
 - `doc/integration.rst`: what the chip needs to know, and the hand-off views
 - `doc/rebank.rst`: the rebank note for chip integration
+- `doc/releases.rst`: the releases, their figures and open items
 - `doc/design_review.rst`: review cases and the tests that cover them
 - `doc/models.rst`: the Murphi models
 - `doc/scan.rst`: the scan chains

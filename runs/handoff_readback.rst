@@ -173,6 +173,43 @@ Hold repeats sign-off at every corner. Setup at TT and FF reads 2.0 and
 spare and were not compared path by path, so the cause of the gap is not
 known.
 
+Release 1.0 (run 16)
+--------------------
+
+``make handoff RUN=run16`` collected the set from run 16's final database
+and read it back in 4 min 35 s. The manifest names the run, the commit of
+the database's RTL (b8564f7) and the sign-off verdict on that database
+(FAIL, see :doc:`run16`). The abstract, Liberty and netlist pins agree
+(1,410 signal pins, supplies VDD and VSS), and the flat read-back against
+sign-off reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, sign-off
+     - setup, read-back
+     - hold, sign-off
+     - hold, read-back
+   * - SS
+     - +2.1
+     - +2.1
+     - +34.8
+     - +34.8
+   * - TT
+     - +257.4
+     - +260.3
+     - +22.9
+     - +22.9
+   * - FF
+     - +362.9
+     - +365.7
+     - +5.8
+     - +5.8
+
+As on run 12, hold repeats sign-off at every corner and setup at TT and FF
+reads about 3 ps better, for a cause not traced.
+
 Not checked
 -----------
 

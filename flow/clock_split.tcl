@@ -13,7 +13,9 @@
 # above it.
 #
 # Sourced by the clock tree stage after clock_tree_synthesis; detailed
-# placement legalises the moved and new buffers afterwards.
+# placement legalises the moved and new buffers afterwards. Any buffer
+# that drives only registers, clock gates and dummy loads counts as a leaf
+# buffer, whatever its name.
 
 proc clock_split_sinks {net} {
   set driver NULL
@@ -62,13 +64,17 @@ proc clock_split_leaves {split_limit_um split_radius_um} {
     lassign [clock_split_sinks $net] driver sinks
     if {$driver eq "NULL" || [llength $sinks] < 2} continue
     set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]]} continue
+    # Any buffer: the tree's own (clkbuf_*) and those that its wire repair
+    # adds (run 16: wire23994, a BUFx16f, drove eleven S3 registers and,
+    # 105 um away, u_dir_pipe.history_tag_match, at 101.8 ps of slew at TT).
     if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
     if {[clock_split_span $inst $sinks] <= $limit} continue
     # leaf nets only: a trunk net's sinks are the next level's buffers
+    # (dummy loads are inverters and do not make a net a trunk)
     set leaf 1
     foreach iterm $sinks {
-      if {[string match clkbuf_* [[$iterm getInst] getName]]} { set leaf 0 }
+      set sink [$iterm getInst]
+      if {[string match clkbuf_* [$sink getName]] || [regexp {^BUFx} [[$sink getMaster] getName]]} { set leaf 0 }
     }
     if {!$leaf} continue
     lappend candidates $net
@@ -189,4 +195,144 @@ proc clock_gate_upsize {} {
   }
   puts "clock_gate_upsize: $swapped clock gates from x1 to x3"
   return $swapped
+}
+
+# Clock gate balance
+# The tree builder balances gated branches against free ones coarsely. In
+# run 16 the egress clock gate's registers, among them the whole H2D data
+# port, were clocked about 70 ps before core_clk's mean at SS, where the
+# port registers may lie 5% of the period (62.5 ps) from it. Each clock
+# gate whose registers' mean arrival lies more than early_ps before the
+# mean of all the clock's registers takes one buffer a round on its clock
+# input, placed at the gate, until it is within early_ps or the rounds run
+# out. A gate below another gate that takes a buffer in the same round
+# waits for the next round, since it moves with it. Gates that arrive late
+# are reported and left alone: only delay can be added here.
+# Needs the SDC with the tree built and parasitics estimated; detailed
+# placement legalises the new buffers afterwards.
+
+# {register seconds}: late rising arrival at each register of the clock
+proc clock_register_arrivals {clock} {
+  # the search is brought up to date after the netlist edits
+  sta::find_timing
+  set found {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || [$path pin] eq "NULL"} continue
+    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [$path arrival]
+  }
+  return $found
+}
+
+proc clock_is_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
+proc clock_is_repeater {inst} { return [regexp {^(BUF|INV)} [[$inst getMaster] getName]] }
+
+# registers below a gate's output, through buffers, inverters and nested gates
+proc clock_gate_registers {gate arrivals} {
+  set found {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[clock_is_gate $inst]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[clock_is_repeater $inst]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[dict exists $arrivals [$inst getName]]} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# the gate above a gate's clock input, through buffers and inverters, or NULL
+proc clock_gate_parent {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    if {[clock_is_gate $driver]} { return $driver }
+    if {![clock_is_repeater $driver]} { return NULL }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc clock_gate_offsets {clock} {
+  set block [ord::get_db_block]
+  set arrivals [clock_register_arrivals $clock]
+  if {![dict size $arrivals]} { error "clock_gate_balance: $clock reaches no register" }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![clock_is_gate $inst]} continue
+    set registers [clock_gate_registers $inst $arrivals]
+    if {![llength $registers]} continue
+    set sum 0.0
+    foreach register $registers { set sum [expr {$sum + [dict get $arrivals $register]}] }
+    dict set offsets [$inst getName] [list [expr {($sum / [llength $registers] - $mean) * 1e12}] [llength $registers]]
+  }
+  return [list $mean $offsets]
+}
+
+proc clock_gate_balance {clock early_ps rounds buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set index 0
+  lassign [clock_gate_offsets $clock] mean start
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [clock_gate_offsets $clock] mean offsets
+    set early {}
+    dict for {name entry} $offsets {
+      if {[lindex $entry 0] < -$early_ps} { dict set early $name 1 }
+    }
+    if {![dict size $early]} break
+    set buffered 0
+    foreach name [dict keys $early] {
+      set gate [$block findInst $name]
+      # a gate whose parent moves this round waits
+      set parent [clock_gate_parent $gate]
+      set waits 0
+      while {$parent ne "NULL"} {
+        if {[dict exists $early [$parent getName]]} { set waits 1; break }
+        set parent [clock_gate_parent $parent]
+      }
+      if {$waits} continue
+      set clock_pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      while {[$block findInst clkbuf_gate_$index] ne "NULL"} { incr index }
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_gate_$index -net_name clknet_gate_$index
+      set new_net [[$gate findITerm CLK] getNet]
+      $new_net setSigType CLOCK
+      incr added
+      incr buffered
+      incr index
+    }
+    estimate_parasitics -placement
+    puts "clock_gate_balance: round $round, [dict size $early] gates over $early_ps ps early, $buffered buffered"
+  }
+  lassign [clock_gate_offsets $clock] mean final
+  dict for {name entry} $final {
+    lassign $entry offset count
+    set before [lindex [dict get $start $name] 0]
+    if {abs($before) > $early_ps || abs($offset) > $early_ps} {
+      puts [format "clock_gate_balance: %s, %d registers, %+.1f ps from the mean before, %+.1f ps after" \
+        $name $count $before $offset]
+    }
+  }
+  puts "clock_gate_balance: $added buffers on clock gate inputs, $clock mean arrival [format %.1f [expr {$mean * 1e12}]] ps"
+  return $added
 }

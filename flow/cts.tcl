@@ -130,6 +130,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Clock gates whose registers arrive early take buffers on their clock
+# input (flow/clock_split.tcl, clock_gate_balance), and the SDC is read
+# again so that the port budgets count from the new mean.
+clock_gate_balance core_clk 20 6 BUFx4_ASAP7_75t_L
+read_sdc $project/constraints/foix_hce.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
 detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement
 

@@ -500,7 +500,24 @@ slew at TT on 114 register clock pins for this reason, against a limit of
 is split by location: its sinks are grouped within 25 um, the buffer moves
 to the centre of the largest group, and every other group gets a buffer of
 the same cell at its centre, driven from the same net as the first. Every
-register keeps the same number of buffers above it.
+register keeps the same number of buffers above it. Any buffer that drives
+only registers, clock gates and dummy loads counts as a leaf buffer, the
+builder's own and those that its wire repair adds: in run 16 such a wire
+buffer (a BUFx16f) drove eleven S3 registers and one 105 um away, whose
+clock pin had 101.8 ps of slew at TT.
+
+The builder balances the gated subtrees against each other only coarsely.
+In run 16 the egress gate's registers, which include the whole H2D data
+port, arrived 44 ps before core_clk's mean after the tree and 72 ps before
+it at sign-off, where the port registers may lie 5% of the period
+(62.5 ps) from the mean. After the tree, each clock gate whose registers'
+mean arrival lies more than 20 ps before the mean of all of core_clk's
+registers takes a BUFx4 on its clock input, one a round, for up to six
+rounds; a gate below another that takes a buffer in the same round waits
+for the next. Gates that arrive late are reported and left alone, since
+only delay can be added there. On run 16's placement this took the port
+registers from -69.1 to +30.7 ps of the mean at SS (run 16's tree) to
+-19.0 to +17.5 ps (placement estimates, before repair).
 
 A unit gate is clocked some 400 ps before the registers that compute its
 enable, so its enable has about 800 ps at the slow corner. An enable must
@@ -694,8 +711,10 @@ inputs (database, scripts, constraints, macro set) changes.
      - work
    * - synthesis
      - 1_synth.v
-     - Yosys at the slow corner, no adder cells, clock gates on register
-       enables ahead of flop mapping, flops named after their registers;
+     - Yosys at the slow corner, no adder cells, every opt pass with
+       -keepdc (registers that power up undefined are not merged), clock
+       gates on register enables ahead of flop mapping, flops named after
+       their registers;
        LVT first, then RVT and SLVT
    * - floorplan
      - 2_floorplan.odb
@@ -718,8 +737,9 @@ inputs (database, scripts, constraints, macro set) changes.
    * - clock tree
      - 4_cts.odb
      - clock gates to x3, SRAM clock pins off the tree, tree built, long
-       leaf nets split, SRAMs hung on register leaves, SDC read again with
-       propagated clocks, setup and hold repair
+       leaf nets split, SRAMs hung on register leaves, early clock gates
+       delayed to the mean, SDC read again with propagated clocks, setup
+       and hold repair
    * - global route
      - 5_1_grt.odb
      - global route (stops on overflow), repair on its parasitics, antenna

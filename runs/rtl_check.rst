@@ -88,3 +88,46 @@ A reset on the egress port registers, tried first, changed nothing.
 
 Not yet run: the rtl check on a routed database of the new RTL (run 10).
 The change needs a new pass through the whole flow.
+
+Run 16: merged registers that power up undefined
+-------------------------------------------------
+
+Run 16's sign-off (RTL b8564f7) failed the rtl check again::
+
+    fail outputs: 384 of 676 outputs differ from the RTL: h2d_data_payload[70],
+      h2d_data_payload[72], h2d_data_payload[73], ... and 379 more
+    fail registers: 3610 of 13679 registers' next states differ from the RTL
+    note: 789 registers of the RTL have no partner: u_pending.event_index_q[4], ...
+
+The check's points list (``points.txt``) names the RTL registers without a
+partner: 384 bits of ``h2d_data_payload``, 384 of the ingress checker's
+``expected_payload``, six of ``u_pending.event_index_q`` and 15 others. In
+run 16's netlist the port bit ``h2d_data_payload[70]`` is a buffer of the
+flop of bit 6. The payload generator XORs rotations of a seed in which
+words differ only in three bits, so many bits of different words are the
+same function of the same inputs, and Yosys's opt_merge kept one flop for
+each such set. The registers have no reset and load only when a data
+message is built, so the RTL's two registers are equal only from their
+first load. The check starts both designs from matching states and could
+not pair either of them with the one flop, and everything that they feed
+was left unproved.
+
+In the run-9 work above the same merges passed the check; the undecided
+registers of the RTL then had partners by other routes, which the final-
+writes RTL no longer gives.
+
+Fix: flow/synth.tcl writes out the passes of Yosys's ``synth -flatten
+-noabc`` and runs every opt pass with ``-keepdc``, which leaves flops with
+undefined initial values unmerged. The synthesized netlist then has 13,948
+flops against 13,073, and about 1.6% more cell area before placement
+(15,134 against 14,890 um2 in Yosys's figure).
+
+The check was run with ``--only rtl -j 4`` on the floorplan database of the
+new synthesis (the synthesized netlist with its ties), in a scratch
+configuration that pointed the database at it. It took 601 s. Ports,
+outputs, registers, clocks, resets and macros all passed; the only failures
+were the two pending rows, which then had nothing under them. 117 of 43,162
+compare points rest on random runs of 20,000 cycles (bank hit and parity
+bits, the top bits of a few data words), as the command's note says.
+
+Not yet run: the rtl check on a routed database of this synthesis (run 17).

@@ -112,9 +112,9 @@ first load. The check starts both designs from matching states and could
 not pair either of them with the one flop, and everything that they feed
 was left unproved.
 
-In the run-9 work above the same merges passed the check; the undecided
-registers of the RTL then had partners by other routes, which the final-
-writes RTL no longer gives.
+In the run-9 work above, a synthesis with the payload's equal bits merged
+passed the check. Why the same kind of merge fails on the final-writes RTL
+was not traced.
 
 Fix: flow/synth.tcl writes out the passes of Yosys's ``synth -flatten
 -noabc`` and runs every opt pass with ``-keepdc``, which leaves flops with

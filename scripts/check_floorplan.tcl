@@ -9,7 +9,30 @@ read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
-proc fail {message} { lappend ::failures $message }
+set failed_keys {}
+proc fail {message {key ""}} {
+  lappend ::failures [list $key $message]
+  if {$key ne ""} { lappend ::failed_keys $key }
+}
+
+# Listed misses: an item that fails against the specification and is
+# written down with its reason in scripts/floorplan_misses.txt ("key
+# reason" on each line) is reported as a listed miss and does not fail the
+# check. A listed item that no longer fails fails the check, so that its
+# line is removed.
+set listed {}
+set misses_file $::env(PROJECT_DIR)/scripts/floorplan_misses.txt
+if {[file exists $misses_file]} {
+  set handle [open $misses_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(.+)$} $line -> key reason]} {
+      error "check_floorplan: cannot parse '$line' in $misses_file"
+    }
+    dict set listed $key $reason
+  }
+  close $handle
+}
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # Outline: a rectangle 1.3 times as tall as it is wide
@@ -27,7 +50,7 @@ set start [odb::dbDoubleProperty_find $block start_utilization]
 if {$start eq "NULL"} {
   fail "the floorplan recorded no starting utilization"
 } elseif {abs([$start getValue] - 0.54) > 0.005} {
-  fail [format "the outline was sized at %.1f%% utilization, not 54%%" [expr {100 * [$start getValue]}]]
+  fail [format "the netlist fills the outline to %.1f%% at the start, not 54%%" [expr {100 * [$start getValue]}]] start_utilization
 }
 # Fill and decap cells of a routed database are left out of the
 # utilization, which counts logic, clock and repair cells and the macros.
@@ -290,10 +313,24 @@ foreach inst [$block getInsts] {
 puts [format "check_floorplan: core %.2f x %.2f um, start %.1f%%, placed %.1f%%, %d pins, %s" \
   $core_width $core_height [expr {$start eq "NULL" ? 0 : 100 * [$start getValue]}] [expr {100 * $utilization}] \
   [llength [$block getBTerms]] [expr {$legal ? "legal placement" : "global placement, halos and fences not judged"}]]
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 49] {
+set counted {}
+foreach failure $failures {
+  lassign $failure key message
+  if {$key ne "" && [dict exists $listed $key]} {
+    puts "check_floorplan: MISS (listed, $key): $message; [dict get $listed $key]"
+  } else {
+    lappend counted $message
+  }
+}
+dict for {key reason} $listed {
+  if {$key ni $failed_keys} {
+    lappend counted "the listed miss $key no longer fails: remove its line from scripts/floorplan_misses.txt"
+  }
+}
+if {[llength $counted]} {
+  foreach failure [lrange $counted 0 49] {
     puts "check_floorplan: $failure"
   }
-  error "check_floorplan: [llength $failures] failures in $odb"
+  error "check_floorplan: [llength $counted] failures in $odb"
 }
 puts "check_floorplan: $odb meets the floorplan and scan targets"

@@ -242,10 +242,21 @@ without fill.
      - 85,103
      - 12,700
      - 64.1%
+   * - 17
+     - commit 61c8f4e (synthesis with -keepdc, leaf split of any buffer, clock gate balance at 20 ps)
+     - sign-off: FAIL on clocks
+     - +4.3
+     - 0
+     - +6.9
+     - none
+     - clean
+     - 87,583 (logic cells, SLVT share count: clock, repair and tie cells in, fill, decap and tap out)
+     - 13,150
+     - 65.6%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`handoff_readback` (run 12's hand-off views read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`handoff_readback` (run 12's hand-off views read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density

@@ -28,6 +28,21 @@ at SS, hold +5.8 ps at FF), the bench with every throughput goal met,
 coverage, mutants, DRC, LVS, routing, IR drop, power and the die area.
 The run and the two misses are in `runs/run16.rst`.
 
+Since release 1.0, run 17 (`make signoff` at commit 61c8f4e, 22 December
+2026, record in `runs/run17.rst`) gives SIGNOFF FAIL on one check,
+`clocks`, and is not signed off either. The `rtl` check passes now that
+synthesis keeps registers that power up undefined apart. The clock misses
+moved: 8 of 1,538 port registers lie up to 90.4 ps late at SS (62.5 ps
+allowed) on one branch of the ungated tree fed over a 98 um wire, and 13
+clock pins reach 99.1 ps of slew at TT (60 ps allowed) under a leaf buffer
+70 um from its registers that the leaf split skipped. Both are open in
+`signoff/pending`, with their causes in the record; the changes of the
+tree step that they point to are not yet run. The larger netlist fills
+the frozen outline to 55.5% at the start against the specification's
+54%; the floorplan check lists it as a miss (`scripts/floorplan_misses.txt`).
+Run 17 routed in 1 h 22 min against 2 h 57 min for run 16. The table
+below stays that of release 1.0.
+
 ## Targets and results
 
 All figures are from run 16: the RTL of commit b8564f7, the flow of

@@ -153,9 +153,10 @@ step itself.
   sinks for a trunk net.
 - Hold buffers. The 20 ps balance threshold goes with 13,469 hold buffers
   against 8,067 in run 16. A trial of the tree step with a 35 ps threshold
-  on the same placement, run before this record on another machine whose
-  files were lost, inserted 5 balance buffers and 6,888 hold buffers; its
-  port spread was not measured.
+  on an earlier build of the same commit's placement inserted 5 balance
+  buffers and 6,888 hold buffers; its database and log were not kept, and
+  its port spread was not measured, so the figure is not repeatable from
+  this record.
 
 These causes point at three changes of the tree step, none of them run
 yet: a leaf test that looks at register sinks rather than at the absence

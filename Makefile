@@ -119,7 +119,7 @@ $(eval $(call stage,3_place.odb,3_3_detail_place,flow/detail_place.tcl,\
 	$(RESULTS)/3_2_resize.odb $(COMMON) flow/detail_place.tcl))
 
 $(eval $(call stage,4_cts.odb,4_cts,flow/cts.tcl,\
-	$(RESULTS)/3_place.odb $(COMMON) flow/cts.tcl flow/clock_split.tcl,$(ROUTE_CORES)))
+	$(RESULTS)/3_place.odb $(COMMON) flow/cts.tcl flow/clock_split.tcl flow/port_registers.tcl,$(ROUTE_CORES)))
 $(eval $(call stage,5_1_grt.odb,5_1_grt,flow/global_route.tcl,\
 	$(RESULTS)/4_cts.odb $(COMMON) flow/global_route.tcl,$(ROUTE_CORES)))
 $(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\

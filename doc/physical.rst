@@ -504,7 +504,25 @@ register keeps the same number of buffers above it. Any buffer that drives
 only registers, clock gates and dummy loads counts as a leaf buffer, the
 builder's own and those that its wire repair adds: in run 16 such a wire
 buffer (a BUFx16f) drove eleven S3 registers and one 105 um away, whose
-clock pin had 101.8 ps of slew at TT.
+clock pin had 101.8 ps of slew at TT. A dummy load is a buffer or
+inverter whose output drives nothing. Up to run 17 any buffer among a
+net's sinks made it a trunk net, so a leaf net 70 um long whose sinks
+included a BUFx8 dummy load was not split, and its 13 register clock pins
+read 99.1 ps of slew at TT. On run 17's placement, the test by outputs
+takes the split from 144 to 187 leaf nets, and the worst register clock
+pin slew after the tree step from 121.6 to 66.7 ps at SS (placement
+estimates).
+
+The builder puts some branch buffers in the SRAM channels, which are
+placement blockages. On run 17's placement, legalisation then moved the
+ungated tree's root buffer 26 um to the north edge of the SRAM array and
+its first level 29 um to the west edge, and the branch that serves the
+south-east corner arrived 101.5 ps after core_clk's mean at SS (placement
+estimates after the tree step; 90.4 ps extracted at sign-off). The steps
+below measured the tree before legalisation, where the same registers lay
+34.7 ps after the mean. The tree is now legalised right after it is
+built, so that the split, the balance and the port step below see it
+where it stays.
 
 The builder balances the gated subtrees against each other only coarsely.
 In run 16 the egress gate's registers, which include the whole H2D data
@@ -518,6 +536,27 @@ for the next. Gates that arrive late are reported and left alone, since
 only delay can be added there. On run 16's placement this took the port
 registers from -69.1 to +30.7 ps of the mean at SS (run 16's tree) to
 -19.0 to +17.5 ps (placement estimates, before repair).
+
+A late branch cannot be helped by the balance. After it, each port
+register that arrives more than 30 ps after core_clk's mean is taken,
+with the other late port registers of its leaf net, to a BUFx4 of its own
+at their centre, driven from another net of the same subtree (below the
+same clock gate, or the same ungated root) whose driver lies within
+150 um and whose arrival, plus the registers' present leaf stage, falls
+before the mean. The latest such net is tried first, each try is timed on
+placement estimates, and the first that brings the group within 30 ps of
+the mean is kept (up to six tries; otherwise the try nearest the mean, if
+it is nearer than before). A trial of the whole tree step on run 17's
+placement, with the tree legalised first and the leaf test by outputs,
+moved 24 port registers on 6 leaf nets, from +90.1 ps of the mean at SS
+at the latest to -19.4 to +22.6 ps; after setup and hold repair the port
+registers lay -19.1 to +21.1 ps from the mean at SS, -12.9 to +17.8 ps
+at TT and -9.6 to +17.4 ps at FF (placement estimates, ``make
+clock-skew`` on the tree step's database), against -19.0 to +101.5 ps at
+SS for run 17's tree step. The worst register clock pin slew was 69.0 ps
+at SS, and hold repair inserted 9,557 buffers, against 13,469 in run 17;
+the tree step left hold at FF at -63.8 ps (run 17: -42.8 ps) for the
+global-route repair.
 
 A unit gate is clocked some 400 ps before the registers that compute its
 enable, so its enable has about 800 ps at the slow corner. An enable must
@@ -736,9 +775,10 @@ inputs (database, scripts, constraints, macro set) changes.
      - legal placement and the placed design's reports
    * - clock tree
      - 4_cts.odb
-     - clock gates to x3, SRAM clock pins off the tree, tree built, long
-       leaf nets split, SRAMs hung on register leaves, early clock gates
-       delayed to the mean, SDC read again with propagated clocks, setup
+     - clock gates to x3, SRAM clock pins off the tree, tree built and
+       legalised, long leaf nets split, SRAMs hung on register leaves,
+       early clock gates delayed to the mean, late port registers moved
+       to an earlier net, SDC read again with propagated clocks, setup
        and hold repair
    * - global route
      - 5_1_grt.odb

@@ -53,6 +53,22 @@ proc clock_split_span {driver_inst sinks} {
   return $worst
 }
 
+# 1 when a sink of a clock net is a buffer or inverter whose output net
+# has a sink of its own, so that the net above it is a trunk net
+proc clock_split_drives_load {inst} {
+  if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { return 1 }
+    }
+    if {[llength [$net getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
 proc clock_split_leaves {split_limit_um split_radius_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -69,12 +85,14 @@ proc clock_split_leaves {split_limit_um split_radius_um} {
     # 105 um away, u_dir_pipe.history_tag_match, at 101.8 ps of slew at TT).
     if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
     if {[clock_split_span $inst $sinks] <= $limit} continue
-    # leaf nets only: a trunk net's sinks are the next level's buffers
-    # (dummy loads are inverters and do not make a net a trunk)
+    # leaf nets only: a trunk net's sinks are the next level's buffers.
+    # A dummy load (an inverter or a buffer whose output drives nothing)
+    # does not make a net a trunk: in run 17 the split skipped a leaf net
+    # 70 um long because one of its sinks was a BUFx8 dummy load, and its
+    # 13 register clock pins read 99.1 ps of slew at TT.
     set leaf 1
     foreach iterm $sinks {
-      set sink [$iterm getInst]
-      if {[string match clkbuf_* [$sink getName]] || [regexp {^BUFx} [[$sink getMaster] getName]]} { set leaf 0 }
+      if {[clock_split_drives_load [$iterm getInst]]} { set leaf 0 }
     }
     if {!$leaf} continue
     lappend candidates $net
@@ -335,4 +353,209 @@ proc clock_gate_balance {clock early_ps rounds buffer_cell} {
   }
   puts "clock_gate_balance: $added buffers on clock gate inputs, $clock mean arrival [format %.1f [expr {$mean * 1e12}]] ps"
   return $added
+}
+
+# Late port registers
+# The port budgets count from the mean arrival of core_clk at its
+# registers, and the port registers must lie within 5% of the period
+# (62.5 ps) of that mean at every corner. In run 17, eight port registers
+# at the south-east corner arrived 90.4 ps after the mean at SS. The
+# ungated registers' tree starts at the north edge, after the delay chain
+# that matches it to the gated trees, and its first level drives the
+# south half over about 100 um of wire and ten BUFx12 loads; the clock
+# gate balance cannot help a late branch, since it only adds delay.
+#
+# Here the port registers that arrive more than late_ps after the mean are
+# taken, a leaf net at a time, to a buffer of their own at their centre,
+# driven from another net of the same subtree (below the same clock gate,
+# or the same ungated root) that arrives early enough. The candidate nets
+# are those whose driver lies within radius_um of the registers and whose
+# driver's arrival plus the registers' present leaf stage falls before the
+# mean; the latest of them is tried first, since the new wire only adds
+# delay. Each try is timed on placement estimates and kept if the group
+# then lies within late_ps of the mean on either side; otherwise it is
+# undone and the next is tried, up to tries of them, and the best try is
+# kept if it is nearer the mean than the group was. Needs the SDC with the
+# tree built; detailed placement legalises the new buffers afterwards.
+
+proc clock_pin_arrival {inst pin} {
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  if {$path eq "NULL" || [$path pin] eq "NULL"} { return "" }
+  return [$path arrival]
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# the net at the top of a subtree: walk up through buffers and inverters
+# to a net driven by a clock gate or by the clock port
+proc clock_subtree_root {net} {
+  while 1 {
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || ![clock_is_repeater $driver]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# every net below a subtree's root through buffers (inverters would turn
+# the edge over and end the search)
+proc clock_subtree_nets {root} {
+  set found [list $root]
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+          lappend found [$output getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# mean offset of the named registers from the clock's mean, in ps
+proc clock_group_offset {clock names} {
+  estimate_parasitics -placement
+  set arrivals [clock_register_arrivals $clock]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set sum 0.0
+  foreach name $names { set sum [expr {$sum + [dict get $arrivals $name]}] }
+  return [expr {($sum / [llength $names] - $mean) * 1e12}]
+}
+
+proc clock_retap_move {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc clock_port_retap {clock late_ps radius_um tries buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($radius_um * $dbu)}]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} { error "clock_port_retap: no $buffer_cell" }
+  estimate_parasitics -placement
+  set arrivals [clock_register_arrivals $clock]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lassign [port_registers_trace $arrivals] ports inputs outputs
+  if {![dict size $ports]} { error "clock_port_retap: no port register of $clock" }
+
+  # late port registers, grouped by their leaf net
+  set groups {}
+  set latest 0.0
+  dict for {name side} $ports {
+    set offset [expr {([dict get $arrivals $name] - $mean) * 1e12}]
+    set latest [expr {max($latest, $offset)}]
+    if {$offset <= $late_ps} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+  puts [format "clock_port_retap: %d port registers of %s, latest %+.1f ps from the mean of %.1f ps, %d leaf nets with registers over %.0f ps late" \
+    [dict size $ports] $clock $latest [expr {$mean * 1e12}] [dict size $groups] $late_ps]
+
+  set index 0
+  set moved 0
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    set leaf_driver [clock_net_driver $net]
+    if {$leaf_driver eq "NULL"} continue
+    set names {}
+    foreach pin $pins { lappend names [[$pin getInst] getName] }
+    # the leaf stage: from the leaf buffer's input to the registers
+    set leaf_in [clock_pin_arrival $leaf_driver A]
+    if {$leaf_in eq ""} continue
+    set register_sum 0.0
+    foreach name $names { set register_sum [expr {$register_sum + [dict get $arrivals $name]}] }
+    set register_mean [expr {$register_sum / [llength $names]}]
+    set leaf_stage [expr {$register_mean - $leaf_in}]
+    set before [expr {($register_mean - $mean) * 1e12}]
+    lassign [clock_split_centre $pins] cx cy
+    # candidates, the latest first
+    set candidates {}
+    foreach candidate [clock_subtree_nets [clock_subtree_root $net]] {
+      if {[$candidate getName] eq $net_name} continue
+      set driver [clock_net_driver $candidate]
+      if {$driver eq "NULL" || ![clock_is_repeater $driver]} continue
+      lassign [$driver getLocation] x y
+      if {abs($x - $cx) + abs($y - $cy) > $radius} continue
+      set arrival [clock_pin_arrival $driver Y]
+      if {$arrival eq ""} continue
+      set predicted [expr {($arrival + $leaf_stage - $mean) * 1e12}]
+      if {$predicted > 0} continue
+      lappend candidates [list $predicted $candidate]
+    }
+    set candidates [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$tries - 1}]]
+    if {![llength $candidates]} {
+      puts [format "clock_port_retap: %s, %d port registers at %+.1f ps, no earlier net within %.0f um" \
+        $net_name [llength $pins] $before $radius_um]
+      continue
+    }
+    while {[$block findInst clkbuf_port_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master clkbuf_port_$index]
+    set new_net [odb::dbNet_create $block clknet_port_$index]
+    $new_net setSigType CLOCK
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    clock_retap_move $pins $new_net
+    set best ""
+    set best_offset $before
+    foreach entry $candidates {
+      lassign $entry predicted candidate
+      [$buffer findITerm A] connect $candidate
+      set offset [clock_group_offset $clock $names]
+      puts [format "clock_port_retap: %s, %d port registers at %+.1f ps: on %s %+.1f ps (%+.1f ps before its wire)" \
+        $net_name [llength $pins] $before [$candidate getName] $offset $predicted]
+      [$buffer findITerm A] disconnect
+      if {abs($offset) < abs($best_offset)} {
+        set best $candidate
+        set best_offset $offset
+      }
+      if {abs($offset) <= $late_ps} break
+    }
+    if {$best eq ""} {
+      clock_retap_move $pins $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      puts [format "clock_port_retap: %s left as it was" $net_name]
+      continue
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "clock_port_retap: %s, %d port registers moved to %s on %s, %+.1f ps to %+.1f ps" \
+      $net_name [llength $pins] [$buffer getName] [$best getName] $before $best_offset]
+    incr index
+    incr moved [llength $pins]
+  }
+  estimate_parasitics -placement
+  set arrivals [clock_register_arrivals $clock]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early 0.0
+  set late 0.0
+  dict for {name side} $ports {
+    set offset [expr {([dict get $arrivals $name] - $mean) * 1e12}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+  }
+  puts [format "clock_port_retap: %d port registers moved; port registers now %+.1f to %+.1f ps from the mean of %.1f ps" \
+    $moved $early $late [expr {$mean * 1e12}]]
+  return $moved
 }

@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
+source $project/flow/port_registers.tcl
 source $project/flow/clock_split.tcl
 clock_gate_upsize
 
@@ -42,6 +43,14 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
+
+# The builder puts some branch buffers in the SRAM channels, which are
+# placement blockages, and legalisation moved them 26 to 29 um in run 17's
+# placement: the ungated tree's first two levels went from the channel to
+# the edges of the SRAM array, and the branch below them arrived 100 ps
+# after the mean at SS (placement estimates). The tree is legalised here,
+# so that the steps below measure it where it stays.
+detailed_placement -max_displacement {500 300}
 
 clock_span_report 30 10
 clock_split_leaves 30 25
@@ -138,6 +147,15 @@ read_sdc $project/constraints/foix_hce.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Port registers that arrive over 30 ps after the mean move to a buffer of
+# their own on an earlier net of their subtree within 150 um, trying up
+# to six nets (flow/clock_split.tcl, clock_port_retap), and the SDC is
+# read again.
+clock_port_retap core_clk 30 150 6 BUFx4_ASAP7_75t_L
+read_sdc $project/constraints/foix_hce.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 detailed_placement -max_displacement {500 300}
 estimate_parasitics -placement

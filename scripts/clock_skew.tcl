@@ -55,10 +55,17 @@ if {$spef ne ""} {
   if {[catch {read_spef $spef} message]} { fail "cannot read $spef: $message" }
   set parasitics "parasitics of $spef"
 } else {
+  # SKEW_CLOCK_WIRE=platform keeps the platform's clock wire estimate
+  # (51 ohm/um, its correlation with extraction) instead of M5's layer
+  # values, which the tree step builds with
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {[info exists ::env(SKEW_CLOCK_WIRE)] && $::env(SKEW_CLOCK_WIRE) eq "platform"} {
+    set parasitics "placement estimates, the platform's clock wire"
+  } else {
+    set_wire_rc -clock -layer M5
+    set parasitics "placement estimates, clock wire of M5"
+  }
   estimate_parasitics -placement
-  set parasitics "placement estimates"
 }
 
 # The OCV derates come off: they are symmetric and belong to the timing
@@ -112,82 +119,9 @@ set core_times [arrivals core_clk]
 set core_mean [summary core_clk $core_times]
 summary mgmt_clk [arrivals mgmt_clk]
 
-# Port registers: the core_clk registers that a link input reaches, or that
-# reach a link output, through combinational logic. The cones are traced
-# in the netlist and stop at any register, latch, clock gate or macro.
-set sequential {}
-foreach inst [all_registers -cells] { dict set sequential [[sta::sta_to_db_inst $inst] getName] 1 }
-set block [ord::get_db_block]
-set link {d2h_* bisnp_* h2d_* birsp_*}
-set port_registers {}
-
-proc stops_cone {inst} {
-  set master [$inst getMaster]
-  return [expr {[dict exists $::sequential [$inst getName]] || [$master isBlock]
-    || [string match ICG* [$master getName]]}]
-}
-
-set frontier {}
-foreach port [get_ports -filter "direction == input" $link] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  if {$net ne "NULL"} { lappend frontier $net }
-}
-set inputs [llength $frontier]
-set visited {}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $visited $name]} continue
-      if {[stops_cone $inst]} {
-        if {[dict exists $core_times $name] && [[$iterm getMTerm] getName] ne "CLK"} {
-          dict set port_registers $name input
-        }
-        continue
-      }
-      dict set visited $name 1
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-      }
-    }
-  }
-  set frontier $next
-}
-
-set frontier {}
-foreach port [get_ports -filter "direction == output" $link] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  if {$net ne "NULL"} { lappend frontier $net }
-}
-set outputs [llength $frontier]
-set visited {}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT"} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $visited $name]} continue
-      if {[stops_cone $inst]} {
-        if {[dict exists $core_times $name]} {
-          dict set port_registers $name [expr {[dict exists $port_registers $name] ? "both" : "output"}]
-        }
-        continue
-      }
-      dict set visited $name 1
-      foreach input [$inst getITerms] {
-        if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
-          lappend next [$input getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
+# Port registers (flow/port_registers.tcl)
+source flow/port_registers.tcl
+lassign [port_registers_trace $core_times] port_registers inputs outputs
 if {$inputs == 0 || $outputs == 0} { fail "no link ports found" }
 if {![dict size $port_registers]} { fail "no register found on a link port path" }
 

@@ -91,6 +91,11 @@ set vt_setup_margin 2.0
 
 source $project/flow/eco_swaps.tcl
 
+if {$slew_misses > 0 && $cap_misses == 0} {
+  set count [vt_slew_pass]
+  set slew_misses [sta::max_slew_violation_count]
+  puts $summary [slack_summary "slew threshold pass, $count drivers to SLVT, $slew_misses slew limits missed"]
+}
 if {$slew_misses == 0 && $cap_misses == 0} {
   set vt_swaps 0
   set setup_missed [expr {[sta::worst_slack -max] < 0}]

@@ -85,3 +85,39 @@ proc vt_swap_pass {check target margin} {
   }
   return [dict size $swapped]
 }
+
+# Slew misses answered in place: the driver of each net with a pin over
+# its slew limit takes its SLVT twin, whose stronger drive shares the
+# outline and pin shapes, so the routing stands. Drivers that are
+# registers, clock cells or without a twin are left for the full repair.
+# Returns the number of cells swapped.
+proc vt_slew_pass {} {
+  global clock_cells
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set swapped {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} { error "vt_slew_pass: no instance $inst_name in the database" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [dict exists $swapped [$driver getName]]
+        || [dict exists $clock_cells [$driver getName]]} continue
+    set twin [vt_twin [$driver getMaster] faster]
+    if {$twin eq {}} continue
+    dict set swapped [$driver getName] 1
+    puts "eco: slew at $inst_name/$pin_name, driver [$driver getName] from [[$driver getMaster] getName] to [$twin getName]"
+    $driver swapMaster $twin
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![dict size $swapped]} {
+    puts "eco: no slew miss could be answered by a threshold swap"
+  }
+  return [dict size $swapped]
+}

@@ -556,7 +556,8 @@ clock-skew`` on the tree step's database), against -19.0 to +101.5 ps at
 SS for run 17's tree step. The worst register clock pin slew was 69.0 ps
 at SS, and hold repair inserted 9,557 buffers, against 13,469 in run 17;
 the tree step left hold at FF at -63.8 ps (run 17: -42.8 ps) for the
-global-route repair.
+global-route repair. Run 18, which built the same tree, read 23.9 ps of
+port skew and 53.9 ps of clock slew at TT at sign-off.
 
 A unit gate is clocked some 400 ps before the registers that compute its
 enable, so its enable has about 800 ps at the slow corner. An enable must
@@ -793,7 +794,8 @@ inputs (database, scripts, constraints, macro set) changes.
        capacitance limit is missed or hold is under 5 ps. The clock
        network is never edited (below). Timing is first answered in place
        by threshold swaps of the data cells on the paths, SLVT for setup
-       and one flavour slower for hold, each checked for the same outline
+       and for the driver of a net over its slew limit, and one flavour
+       slower for hold, each checked for the same outline
        and pin shapes, so no router runs; a round that costs the other
        check its margin is taken back. Otherwise: repair, fillers taken
        out only around new and resized cells, and the changed nets routed
@@ -845,7 +847,17 @@ Because the nets around the windows are fixed in the copy, the router
 cannot move a neighbour out of the way, as it would on the whole die. On
 run 12 this left one short on M2 that it could not clear, so the stage
 failed there. The clock nets' non-default spacing is not kept on the
-copy's special wires either.
+copy's special wires either. On run 18's database the router finished
+its passes on the copy and then stopped with a segmentation fault while
+it wrote the pin access points back (``updateDbAccessPoints``); the cause
+was not traced.
+
+A slew miss used to send the stage straight to the full repair. Since
+run 18, the driver of each net with a pin over its slew limit first takes
+its SLVT twin, which has the same outline and pins and a stronger drive.
+On run 18 one INVx1 driving both banks' ``port_tag[18]`` registers took
+the net from 332.4 ps to 287.5 ps, and the setup and hold swaps then met
+timing without routing.
 
 The macro set that the flow sees comes from ``flow/platform_setup.sh``,
 which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives

@@ -1,6 +1,52 @@
 Releases
 ========
 
+1.1
+---
+
+Release 1.1 is the hand-off of run 18 and is signed off: the sign-off
+command gave SIGNOFF PASS on all 27 checks (seven not applicable, with
+their reasons). The design and flow are those of commit 90b8b12; the
+commits after it change only documents and records. Synthesis to
+detailed routing ran in a clean checkout of commit cfbab21 with an empty
+build folder on 22 December 2026. The ECO stage then stopped in the
+router, and the run was resumed from its routed database at 90b8b12,
+which answers the one slew miss by a threshold swap
+(:doc:`../runs/run18`). The set was collected by ``make handoff
+RUN=run18`` and read back (:doc:`../runs/handoff_readback`).
+``signoff run signoff/foix_hce.toml --release`` on the same build gave SIGNOFF PASS (28 checks passed, the recorded figures among them; the lock check was not applicable there, since the build checkout has no locked limits beside it, and ``signoff lock`` in the working checkout passed).
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, hold at FF
+     - +2.2 ps, +3.5 ps
+   * - port skew, clock slew at TT
+     - 23.9 ps (62.5 allowed), 53.9 ps (60 allowed)
+   * - lookup, alternating, worst stream
+     - 4, 1,000 and 2,000 cycles
+   * - logic cells placed, utilization
+     - 88,524, 65.9%
+   * - die
+     - 152.28 x 197.64 um (30,097 um2)
+   * - IR drop, workload power at TT
+     - 1.21%, 43.4 mW (estimate)
+   * - SLVT share, idle power
+     - 5.30%, 8.16% of full load
+   * - DRC, LVS, routing
+     - clean
+
+Open items:
+
+- The starting utilization is 55.5% against the specification's 54%, in
+  the frozen outline; the floorplan check lists it as a miss.
+- Hold at FF (+3.5 ps) is under the flow's own routed target of 5 ps.
+- The ECO stage's routing of changed nets stopped in the router on this
+  database, so repairs that need routing are not usable.
+- No run of commit 90b8b12 from an empty build folder was made.
+
 1.0
 ---
 

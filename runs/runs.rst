@@ -253,13 +253,25 @@ without fill.
      - 87,583 (logic cells, SLVT share count: clock, repair and tie cells in, fill, decap and tap out)
      - 13,150
      - 65.6%
+   * - 18
+     - commit cfbab21 to detailed routing (tree legalised before it is measured, leaf split past dummy loads, late port registers moved), then commit 90b8b12 from the routed database (slew misses answered by threshold swaps in the ECO stage)
+     - sign-off: PASS
+     - +2.2
+     - 0
+     - +3.5
+     - none
+     - clean
+     - 88,524 (logic cells, counted as for run 17)
+     - 13,231
+     - 65.9%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`handoff_readback` (run 12's hand-off views read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`handoff_readback` (run 12's hand-off views read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density
 maps, and ``run12_final_layout.png``, run 12's final database with the
-cells coloured by unit. ``run9_timing.txt`` and ``run12_timing.txt`` hold
+cells coloured by unit, and ``run16_final_layout.png`` and
+``run18_final_layout.png`` in the same style. ``run9_timing.txt`` and ``run12_timing.txt`` hold
 the worst setup and hold paths.

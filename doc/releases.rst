@@ -6,8 +6,9 @@ Releases
 
 Release 1.1 is the hand-off of run 18 and is signed off: the sign-off
 command gave SIGNOFF PASS on all 27 checks (seven not applicable, with
-their reasons). The design and flow are those of commit 90b8b12; the
-commits after it change only documents and records. Synthesis to
+their reasons). The design and flow are those of commit 90b8b12, and the
+release is commit 6732f31 (tag ``v1.1``); the commits after it change
+only documents and records. Synthesis to
 detailed routing ran in a clean checkout of commit cfbab21 with an empty
 build folder on 22 December 2026. The ECO stage then stopped in the
 router, and the run was resumed from its routed database at 90b8b12,
@@ -50,7 +51,7 @@ Open items:
 1.0
 ---
 
-Release 1.0 is the hand-off of run 16 (tag ``v1.0``). The RTL is that of
+Release 1.0 is the hand-off of run 16. The RTL is that of
 commit b8564f7 and the flow that of commit e5299b2; the commits between
 e5299b2 and the tag change only documents and records. The database came
 from ``make signoff`` in a clean checkout, with an empty build folder, on

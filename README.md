@@ -78,17 +78,20 @@ signed off (SIGNOFF PASS). Its design and flow are those of commit
 went through detailed routing in a clean checkout of commit cfbab21 with
 an empty build folder; its ECO stage then stopped in the router, and the
 run was resumed from the routed database at 90b8b12, whose ECO stage
-answers the one slew miss by a threshold swap (`runs/run18.rst`). A run of
-90b8b12 from an empty build folder was not made. `make signoff` in a
-clean checkout rebuilds it, and `make handoff RUN=run18` then collects the
-set into `build/handoff/`: routed database (ODB, DEF), GDS, LEF, Liberty
-at SS, TT and FF, the logical and physical netlists, SPEF at each corner,
-the func and shift SDC, the pin order, the rebank note and the
-integration notes, with a manifest of sizes and SHA-256 sums. `make
-handoff-check` reads the views back. `signoff run signoff/foix_hce.toml --release` on the same build gave SIGNOFF PASS with the recorded figures compared (`runs/run18.rst`). The release commit is the one tagged `v1.1`.
+answers the one slew miss by a threshold swap (`runs/run18.rst`). A run
+of 90b8b12 from an empty build folder was not made. `make signoff` in a
+clean checkout rebuilds it, and `make handoff RUN=run18` then collects
+the set into `build/handoff/`: routed database (ODB, DEF), GDS, LEF,
+Liberty at SS, TT and FF, the logical and physical netlists, SPEF at
+each corner, the func and shift SDC, the pin order, the rebank note and
+the integration notes, with a manifest of sizes and SHA-256 sums. `make
+handoff-check` reads the views back. `signoff run signoff/foix_hce.toml
+--release` on the same build gave SIGNOFF PASS with the recorded figures
+compared (`runs/run18.rst`). Release 1.1 is commit 6732f31, tagged
+`v1.1`; later commits change only documents.
 
-Release 1.0 (tag `v1.0`, run 16, commit e5299b2) was not signed off; it
-is kept in `doc/releases.rst`.
+Release 1.0 (run 16, design and flow of commit e5299b2) was not signed
+off; it is kept in `doc/releases.rst`.
 
 Open and weak points:
 

@@ -92,6 +92,7 @@ module foix_hce
   logic core_rst;
   logic core_rst_next;
   logic mgmt_rst;
+  logic mgmt_rst_next;
 
   hce_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -106,7 +107,7 @@ module foix_hce
     .rst_n_in  (mgmt_rst_n),
     .test_mode (test_mode),
     .rst       (mgmt_rst),
-    .rst_next  ()
+    .rst_next  (mgmt_rst_next)
   );
 
   // configuration
@@ -172,6 +173,7 @@ module foix_hce
   event_t            pipe_event;
   logic              pending_event_valid;
   event_t            pending_event;
+  logic [1:0]        pending_event_lost;
   logic              txn_done;
   logic              latency_valid;
   logic [15:0]       latency_cycles;
@@ -449,6 +451,7 @@ module foix_hce
     .data_waited         (data_waited),
     .pending_event_valid (pending_event_valid),
     .pending_event       (pending_event),
+    .pending_event_lost  (pending_event_lost),
     .latency_valid       (latency_valid),
     .latency_cycles      (latency_cycles)
   );
@@ -550,6 +553,7 @@ module foix_hce
     .pipe_event          (pipe_event),
     .pending_event_valid (pending_event_valid),
     .pending_event       (pending_event),
+    .pending_event_lost  (pending_event_lost),
     .txn_done            (txn_done),
     .latency_valid       (latency_valid),
     .latency_cycles      (latency_cycles),
@@ -618,6 +622,7 @@ module foix_hce
   hce_mgmt u_mgmt (
     .clk              (mgmt_clk),
     .rst              (mgmt_rst),
+    .rst_next         (mgmt_rst_next),
     .mgmt_in_valid    (mgmt_in_valid),
     .mgmt_in_ready    (mgmt_in_ready),
     .mgmt_in_data     (mgmt_in_data),

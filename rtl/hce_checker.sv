@@ -2,9 +2,10 @@
 //
 // Thirteen 32-bit counters are kept for the register map, and the events of
 // the directory pipeline and the pending table are merged into the event log,
-// one a cycle with the pipeline first. A counter is read by pulsing stat_read
-// with stat_index; stat_data holds the counter's value at that edge from the
-// next cycle on. The branch clock runs only while something is counted, queued
+// one a cycle with the pipeline first. The pending table also reports the
+// events that lost inside it, which are counted as errors and as dropped. A
+// counter is read by pulsing stat_read with stat_index; stat_data holds the
+// counter's value at that edge from the next cycle on. The branch clock runs only while something is counted, queued
 // or read out; the cycle counter alone runs on the ungated clock.
 module hce_checker
   import hce_pkg::*;
@@ -17,6 +18,7 @@ module hce_checker
   input  event_t      pipe_event,
   input  logic        pending_event_valid,
   input  event_t      pending_event,
+  input  logic [1:0]  pending_event_lost,
   input  logic        txn_done,
   input  logic        latency_valid,
   input  logic [15:0] latency_cycles,
@@ -66,8 +68,8 @@ module hce_checker
   logic gclk;
   logic log_busy;
   logic gate_enable;
-  logic [1:0] error_step;
-  logic [1:0] drop_step;
+  logic [2:0] error_step;
+  logic [2:0] drop_step;
   logic       event_held_valid;
 
   assign gate_enable = rst
@@ -81,8 +83,8 @@ module hce_checker
                     || stat_read
                     || log_pop
                     || log_busy
-                    || error_step != 2'd0
-                    || drop_step != 2'd0;
+                    || error_step != 3'd0
+                    || drop_step != 3'd0;
 
   hce_clock_gate u_gate (
     .clk         (clk),
@@ -125,8 +127,8 @@ module hce_checker
       error_step <= '0;
       drop_step <= '0;
     end else begin
-      error_step <= 2'(pipe_event_valid) + 2'(pending_event_valid);
-      drop_step <= 2'(event_lost) + 2'(event_refused) + 2'(ring_drop);
+      error_step <= 3'(pipe_event_valid) + 3'(pending_event_valid) + 3'(pending_event_lost);
+      drop_step <= 3'(event_lost) + 3'(event_refused) + 3'(ring_drop) + 3'(pending_event_lost);
     end
   end
 

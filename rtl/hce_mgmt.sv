@@ -6,10 +6,12 @@
 // stream is held off while the core side is not alive. An access cut by the
 // core going down is answered with status 3; a request whose length or
 // operation is wrong is read to its last word and answered with status 1
-// without crossing.
+// without crossing. mgmt_in_ready is loaded from the reset of the next cycle,
+// so that it is already low in the first cycle of a reset.
 module hce_mgmt (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
 
   // request and answer streams
   input  logic        mgmt_in_valid,
@@ -249,7 +251,7 @@ module hce_mgmt (
       state <= state_next;
       status <= status_next;
       cross_req <= state_next == WAIT_ACK;
-      mgmt_in_ready <= alive_next && core_up_next
+      mgmt_in_ready <= !rst_next && alive_next && core_up_next
                     && (state_next == TAKE_HEADER || state_next == TAKE_DATA
                      || state_next == TAKE_REST);
       if (state_next == SEND_STATUS || state_next == SEND_DATA) begin

@@ -72,6 +72,7 @@ module hce_pending
   // statistics
   output logic                        pending_event_valid,
   output event_t                      pending_event,
+  output logic [1:0]                  pending_event_lost,
   output logic                        latency_valid,
   output logic [15:0]                 latency_cycles
 );
@@ -123,6 +124,8 @@ module hce_pending
   logic [N-1:0]             has_data;
   logic [N-1:0]             timed_out;
   logic [N-1:0][15:0]       stamp;
+  logic [N-1:0]             age_half;
+  logic [N-1:0]             age_full;
   logic [15:0]              now;
   logic [N-1:0]             final_kind;
 
@@ -135,6 +138,7 @@ module hce_pending
   // Table reads go through binary mux trees built here, because an indexed
   // part-select of the packed table synthesizes into a wide shifter.
   localparam int RECORD_W = ADDR_W + VER_W + 11;
+  localparam int AGE_W = 18;
 
   logic [N-1:0][RECORD_W-1:0] record;
   logic [N-1:0][RECORD_W-1:0] stamp_record;
@@ -142,7 +146,7 @@ module hce_pending
   always_comb begin
     for (int e = 0; e < N; e++) begin
       record[e] = {addr[e], data_version[e], way[e], kind[e], agent[e], agent_op[e], forward[e], device_after[e]};
-      stamp_record[e] = RECORD_W'(stamp[e]);
+      stamp_record[e] = RECORD_W'({age_full[e], age_half[e], stamp[e]});
     end
   end
 
@@ -175,6 +179,23 @@ module hce_pending
 
   function automatic logic [1:0] record_kind(input logic [RECORD_W-1:0] r);
     return r[8:7];
+  endfunction
+
+  // An entry's age in 16 bits, saturated at FFFFh. The count and the stamps
+  // wrap every 2^16 cycles, so the timeout scan marks an entry once it sees
+  // the age's top bit set (age_half), and again once it sees that bit clear
+  // after that (age_full): the age has then passed 2^16. The scan reaches
+  // every entry many times in each half of the count's range, so neither mark
+  // is missed. The age is taken as a count minus one, since the count has
+  // moved on by one since the stamp was read.
+  function automatic logic [15:0] saturated_age(input logic [15:0] count,
+                                                input logic [AGE_W-1:0] stamp_age);
+    logic [15:0] age;
+    age = count + ~stamp_age[15:0];
+    if (stamp_age[17] || (stamp_age[16] && !age[15])) begin
+      age = 16'hFFFF;
+    end
+    return age;
   endfunction
 
   // completion
@@ -490,7 +511,9 @@ module hce_pending
   logic [INDEX_W-1:0] scan_index;
   logic [INDEX_W-1:0] scan_index_read;
   logic [INDEX_W-1:0] scan_index_aged;
-  logic [15:0]        scan_stamp;
+  logic [AGE_W-1:0]   scan_stamp;
+  logic [15:0]        scan_wrapped;
+  logic [15:0]        scan_age;
   logic               scan_live;
   logic               scan_old;
   logic               scan_hit;
@@ -514,20 +537,36 @@ module hce_pending
       scan_live <= valid[scan_index];
       scan_index_aged <= scan_index_read;
 
-      // the count has moved on by one since the stamp was read
       scan_old <= scan_live && valid[scan_index_read] && !complete[scan_index_read] && (timeout_limit != '0)
-               && (16'(now + ~scan_stamp) >= timeout_limit);
+               && (scan_age >= timeout_limit);
     end
   end
 
   // stamp read
   always_ff @(posedge gclk) begin
-    scan_stamp <= 16'(select(stamp_record, scan_index));
+    scan_stamp <= AGE_W'(select(stamp_record, scan_index));
+  end
+
+  assign scan_wrapped = now + ~scan_stamp[15:0];
+  assign scan_age = saturated_age(now, scan_stamp);
+
+  // The age marks are set for every valid entry, complete or not, whatever
+  // the limit, so that the limit may be raised or set later.
+  logic [N-1:0] half_hot;
+  logic [N-1:0] full_hot;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      half_hot[e] = scan_live & (scan_index_read == INDEX_W'(e)) & scan_wrapped[15];
+      full_hot[e] = scan_live & (scan_index_read == INDEX_W'(e)) & scan_stamp[16] & ~scan_wrapped[15];
+    end
   end
 
   assign scan_hit = scan_old && valid[scan_index_aged] && !complete[scan_index_aged] && !timed_out[scan_index_aged];
 
-  // events: data first, then the response, then the timeout
+  // Events: at most one a cycle leaves the table, data first, then the
+  // response, then the timeout. The others raised in that cycle are dropped
+  // and counted; a timeout that is dropped still marks its entry.
   logic               timeout_event;
   logic               event_data;
   logic               event_rsp;
@@ -541,6 +580,11 @@ module hce_pending
   assign event_rsp = rsp_stale | rsp_error | rsp_data_error;
   assign timeout_event = scan_hit & ~event_data & ~event_rsp;
   assign event_valid = event_data | event_rsp | timeout_event;
+
+  logic [1:0] event_lost;
+  logic [1:0] event_lost_q;
+
+  assign event_lost = 2'(event_data & event_rsp) + 2'((event_data | event_rsp) & scan_hit);
   assign event_index = event_data ? data_index : event_rsp ? rsp_index : scan_index_aged;
   assign event_known = event_data ? data_known : event_rsp ? rsp_known : 1'b1;
 
@@ -568,8 +612,10 @@ module hce_pending
   always_ff @(posedge gclk) begin
     if (rst) begin
       event_valid_q <= 1'b0;
+      event_lost_q <= '0;
     end else begin
       event_valid_q <= event_valid;
+      event_lost_q <= event_lost;
     end
   end
 
@@ -591,7 +637,7 @@ module hce_pending
     for (int e = 0; e < N; e++) begin
       rsp_hot[e] = rsp_valid & rsp_expected & (rsp_index == INDEX_W'(e));
       data_hot[e] = data_valid & data_expected & (data_index == INDEX_W'(e));
-      timeout_hot[e] = timeout_event & (scan_index_aged == INDEX_W'(e));
+      timeout_hot[e] = scan_hit & (scan_index_aged == INDEX_W'(e));
     end
   end
 
@@ -645,6 +691,7 @@ module hce_pending
 
   always_comb begin
     pending_event_valid = event_valid_q;
+    pending_event_lost = event_lost_q;
     pending_event.code = event_code_q;
     pending_event.id = event_id_q;
     pending_event.addr = event_known_q ? record_addr(shared_record) : '0;
@@ -773,6 +820,8 @@ module hce_pending
       has_rsp <= '0;
       has_data <= '0;
       timed_out <= '0;
+      age_half <= '0;
+      age_full <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
         if (last_alloc_hot[e]) begin
@@ -780,6 +829,8 @@ module hce_pending
           has_rsp[e] <= 1'b0;
           has_data[e] <= 1'b0;
           timed_out[e] <= 1'b0;
+          age_half[e] <= 1'b0;
+          age_full[e] <= 1'b0;
         end else begin
           if (entry_freed[e]) begin
             valid[e] <= 1'b0;
@@ -792,6 +843,12 @@ module hce_pending
           end
           if (timeout_hot[e]) begin
             timed_out[e] <= 1'b1;
+          end
+          if (half_hot[e]) begin
+            age_half[e] <= 1'b1;
+          end
+          if (full_hot[e]) begin
+            age_full[e] <= 1'b1;
           end
         end
       end
@@ -852,7 +909,7 @@ module hce_pending
       free_pick_q <= free_pick;
     end
     if (latency_pending) begin
-      latency_cycles <= now + ~16'(select(stamp_record, free_pick_q));
+      latency_cycles <= saturated_age(now, AGE_W'(select(stamp_record, free_pick_q)));
     end
   end
 

@@ -302,18 +302,21 @@ module foix_hce_tb;
     else mgmt_low_edges <= 0;
   end
 
-  // No link port may take a beat, and nothing may be sent, from the time
-  // the core reset has acted until the sweep is done.
+  // No link port may take a beat from the first cycle of the internal core
+  // reset until the sweep is done, and nothing may be offered from the cycle
+  // after the edge at which the internal reset takes effect. With the pin
+  // first sampled low at edge e, the count is 3 in the cycle after edge e + 2,
+  // the first cycle of the internal reset, and 4 after edge e + 3.
   always @(negedge core_clk) begin
     longint upcoming;
     upcoming = u_device.edge_count + 1;
-    if (judge && ((!core_rst_n && core_low_edges >= 4) ||
+    if (judge && ((!core_rst_n && core_low_edges >= 3) ||
                   (core_rst_n && core_released && upcoming <= release_edge + SWEEP_CYCLES))) begin
       if (d2h_req_ready !== 1'b0 || d2h_rsp_ready !== 1'b0 || d2h_data_ready !== 1'b0 || bisnp_ready !== 1'b0) begin
         fail($sformatf("link ready %b%b%b%b during core reset or sweep (edge %0d, release edge %0d)", d2h_req_ready,
                        d2h_rsp_ready, d2h_data_ready, bisnp_ready, upcoming, release_edge));
       end
-      if ((core_rst_n || core_low_edges >= 5) &&
+      if ((core_rst_n || core_low_edges >= 4) &&
           (h2d_req_valid !== 1'b0 || h2d_rsp_valid !== 1'b0 || h2d_data_valid !== 1'b0 || birsp_valid !== 1'b0)) begin
         fail($sformatf("link valid %b%b%b%b during core reset or sweep (edge %0d)", h2d_req_valid, h2d_rsp_valid,
                        h2d_data_valid, birsp_valid, upcoming));
@@ -321,11 +324,13 @@ module foix_hce_tb;
     end
   end
 
-  // management port while either domain is in reset
+  // management port while either domain is in reset: mgmt_in_ready low from
+  // the first cycle of the internal reset (count 3), mgmt_out_valid from the
+  // cycle after the edge at which it takes effect (count 4)
   always @(negedge mgmt_clk) begin
-    if (judge && !mgmt_rst_n && mgmt_low_edges >= 4) begin
+    if (judge && !mgmt_rst_n && mgmt_low_edges >= 3) begin
       if (mgmt_in_ready !== 1'b0) fail("mgmt_in_ready high during management reset");
-      if (mgmt_out_valid !== 1'b0) fail("mgmt_out_valid high during management reset");
+      if (mgmt_low_edges >= 4 && mgmt_out_valid !== 1'b0) fail("mgmt_out_valid high during management reset");
     end
     if (judge && mgmt_check_core && !core_rst_n && $realtime - core_fall_time > 24.0) begin
       if (mgmt_in_ready !== 1'b0) fail("mgmt_in_ready high during core reset");

@@ -126,7 +126,7 @@ Lesser observations
        the interface specification and the bank-phase wait.
      - bench ``test=workload``
    * - A device that never answers a snoop hangs its line.
-     - An entry older than the timeout limit logs one timeout event.
+     - An entry older than the timeout limit raises one timeout event.
      - bench ``test=replay`` (a snoop answered 200 ns late, and write pulls
        held past limits around their life)
    * - Device behaviour across a core reset, stale messages, and the version

@@ -184,9 +184,16 @@ that is the cycle after edge *r* + 2, so the phase in the cycle after edge
 cycle whose phase is not *b*.
 
 After the release, the sweep takes 256 cycles, and every link ready stays
-low until it is done. Every link ready is low in each cycle in which the
-internal core reset is high. With core_rst_n first sampled low at edge *e*,
-that is from the cycle after edge *e* + 2.
+low until it is done. The link readies can first take a beat at edge
+*r* + 261.
+
+Every link ready is low in each cycle in which the internal core reset is
+high, and mgmt_in_ready in each cycle in which the internal management reset
+is high. With core_rst_n first sampled low at edge *e*, that is from the
+cycle after edge *e* + 2, and with mgmt_rst_n first sampled low at mgmt_clk
+edge *m*, from the cycle after edge *m* + 2. The output valids fall with the
+internal reset, at edge *e* + 3 (*m* + 3 for mgmt_out_valid), so a message
+offered before the reset can still be taken at that edge.
 
 Management packets
 ------------------
@@ -200,12 +207,12 @@ nothing.
 
 Every request gets one answer packet. A write is answered with one status
 word. A read is answered with the status word and then the data word. The
-status word echoes bits 31:28 and 11:0 of the header and carries a status
-in bits 27:24: 0 done, 1 unknown operation or bad length, 2 unknown
-register, 3 the core was in reset or was reset during the access. An
-answer with a status other than 0 is one word long. A request whose last
-flag comes early or late is read to its last word and then answered with
-status 1.
+status word echoes bits 31:28 and 11:0 of the header, holds 0 in bits 23:12
+and carries a status in bits 27:24: 0 done, 1 unknown operation or bad
+length, 2 unknown register, 3 the core was in reset or was reset during the
+access. An answer with a status other than 0 is one word long. A request
+whose last flag comes early or late is read to its last word and then
+answered with status 1.
 
 Registers
 ---------
@@ -275,7 +282,8 @@ core reset. Reading a write-only bit gives 0.
      - R
      - n = 0 to 7 messages of d2h_req, d2h_rsp, d2h_data, bisnp, h2d_req,
        h2d_rsp, h2d_data, birsp; 8 errors; 9 cycles; 10 transactions; 11
-       longest entry life in cycles; 12 events dropped, for any reason.
+       longest entry life in cycles, saturating at FFFFh; 12 events
+       dropped, for any reason.
        CONTROL bit 0 clears them all and the held log record
    * - 480h
      - LOG_STATUS
@@ -296,6 +304,10 @@ An address A[51:6] lies in region *r* when the region is enabled and
 ``(A ^ base) & mask`` is zero. An address that lies in no enabled region is
 a no-match.
 
+Region and agent registers are written only while no enabled agent uses them
+and no link request for their addresses is in flight. The outcome of other
+writes is not specified.
+
 Agent streams
 -------------
 
@@ -308,4 +320,6 @@ the weights of Read, RdOwn and Evict, the operation is Read when *x* < *r*
 or *o* + *e* = 0, else RdOwn when *x* < *r* + *o* or *e* = 0, else Evict. A
 single nonzero weight therefore gives a single operation. An agent runs while it
 is enabled, its region is enabled and the sweep is done, and stops after
-COUNT transactions, which sets its done bit until it is disabled.
+COUNT transactions, which sets its done bit until it is disabled. An agent
+that is disabled and enabled again starts a new stream at transaction 0,
+with the LFSR loaded from the seed.

@@ -443,7 +443,9 @@ error responses, poison, parity, events and their use of the table's read
 port, the timeout, stale UQIDs, the sweep and resets, more than one agent,
 the ingress and egress register stages, and egress queues deeper than two.
 A response or data beat reaches the table in the cycle after the device
-sends it. The final entry is built from the entry and the response, and the
+sends it. The model's device answers a snoop for a line whose GO it has
+taken only after the line's data has arrived; the message model covers the
+answer from the granted state before the data. The final entry is built from the entry and the response, and the
 model compares it with the way that the directory still holds.
 
 What the model settled, now in :doc:`specification`: the arbiter grants
@@ -461,8 +463,7 @@ in the same cycle; the free entry is chosen from the table as it stands at
 the start of the cycle; a transaction held on an entry freed in the same
 cycle, by a move included, is eligible at once; the round-robin victim is
 the first way at or after the pointer that is not busy; replays go by the
-age of their first hold; and the device answers a snoop for a line whose GO
-it has taken only after the line's data has arrived.
+age of their first hold.
 
 Each counterexample, met with one rule switched off, is a bench case:
 

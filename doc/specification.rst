@@ -199,7 +199,8 @@ An entry is allocated at S4 when a transaction needs a device message back:
 a snoop to the device, for an agent's request or for a victim, or a write
 pull. The entry index is the UQID of the host's snoop or pull, so the
 device's responses and data find their entry by UQID. A GO needs no entry.
-``PENDING_ENTRIES`` is 40 (accepted 24 to 48).
+``PENDING_ENTRIES`` is 40. Every size from 24 to 48 is correct, but the
+throughput goals need at least 39 entries (below).
 
 .. list-table:: Entry kinds
    :header-rows: 1
@@ -226,8 +227,10 @@ every request evicts a line that the device holds, one entry is allocated a
 cycle. With a 40 ns round trip at the ports (32 cycles), an entry lives 37
 cycles, because the egress queue and output register, the input register
 and ingress, and the free-entry choice add five. A replayed request reuses
-an entry about every 39 cycles, so 32 entries sustain only about 0.8
-transactions a cycle there, and 40 sustain one. The bench measures it
+an entry about every 39 cycles, so the stream runs at about
+``PENDING_ENTRIES`` / 39 transactions a cycle, up to one. At 24 entries it
+takes about 1,630 cycles for 1,000 transactions against its bound of 1,000,
+while every other stream still meets its bound. The bench measures it
 (``test=workload``, victim-heavy alternating stream). An entry that ends
 with a final write is freed in the same cycle as a victim entry would be
 while its bank's write-back register keeps up, so a stream of snooped agent
@@ -320,10 +323,13 @@ Timeout
 ~~~~~~~
 
 An entry older than the timeout limit (a register, in cycles, 0 for none)
-logs one timeout event and stays valid. The table checks one entry a cycle
+raises one timeout event and stays valid. The table checks one entry a cycle
 in turn, and the check takes three cycles (read the entry's time, compare
 its age, raise the event), so the event can come up to PENDING_ENTRIES + 2
-cycles after the limit passes. A completed entry is not timed out, since the
+cycles after the limit passes. A timeout event that the table raises in the
+same cycle as a data or response event is dropped (Checker, counters and
+event log), but it still counts as the entry's one timeout, so the entry
+does not time out again. A completed entry is not timed out, since the
 device owes it nothing more and only its move to the write-back register may
 be waiting. A write-back register has no timeout, because its write is taken
 within a bounded time.
@@ -424,10 +430,11 @@ returns data at version 0 and allocates nothing. CleanEvict and
 CleanEvictNoData on a miss change nothing. A device request whose address
 matches no enabled region, or whose opcode is not in the table, gets GO with
 RspData Error and, for RdCurr, RdShared, RdAny and RdOwn, one data beat with
-GO-Err set and a zero payload. It changes no state and logs an event. A
-bogus pull entry leaves no final write. Its state is written by the first
-pass, the data only frees the entry, and its way is not busy. The line's
-transactions still wait for that entry by address.
+GO-Err set and a zero payload. It changes no state and logs an event. When
+the address matches no enabled region, the event is 09h, whatever the
+opcode. A bogus pull entry leaves no final write. Its state is written by
+the first pass, the data only frees the entry, and its way is not busy. The
+line's transactions still wait for that entry by address.
 
 The GO's RspData carries the granted state (GO-I 0011, GO-S 0001, GO-E 0010,
 Error 0100). A GO_WritePull carries the entry index as UQID in RspData, and
@@ -491,8 +498,8 @@ There is no M2S data channel. When a BISnp takes a line from an agent in M,
 the line keeps its current version, which already counts the agent's write.
 A BISnp that misses, or whose address matches no enabled region, gets BIRspI
 and changes nothing (the second case also logs an event). Another BISnp
-opcode gets BIRspI and logs an opcode event. BIRsp carries the BITag of its
-BISnp.
+opcode gets BIRspI and logs an opcode event, or 09h when the address matches
+no enabled region. BIRsp carries the BITag of its BISnp.
 
 Device responses to host snoops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,24 +523,26 @@ waiting for its data. A device may drop a clean line silently, so RspIHitI is
 accepted in every case, and a read request for a line that the directory thinks the device
 still holds clean is legal. Any other response is an error event, and the
 entry then completes as if RspIHitI had arrived. Data that arrives before
-its response is kept in the entry, and is an error if the response turns
-out to carry none.
+its response is kept in the entry, and is an unexpected-data error (06h) if
+the response turns out to carry none.
 
 Ordering
 ~~~~~~~~
 
 Messages for one line are ordered by the pending-line table: while an entry
-exists for a line, every other transaction for it waits. Egress keeps one
-more rule: an H2D snoop never leaves ahead of a GO that S4 issued before it
-or in the same cycle, so the device always sees the GO first. Otherwise the four outbound channels
-are independent, and a GO and its data may leave in either order.
+exists for a line, every other transaction for it waits. A device request or
+BISnp that is answered as an error does not wait. Egress keeps one more
+rule: an H2D snoop never leaves ahead of a GO that S4 issued before it or in
+the same cycle, so the device always sees the GO first. Otherwise the four
+outbound channels are independent, and a GO and its data may leave in either
+order.
 
 Because the host holds a device request or BISnp while an entry exists for
 its line, the device must answer H2D snoops and send write-pull data
 whatever it has outstanding for the line, BISnp included, as CXL requires.
-A device that waits for its own request first deadlocks the line. The
-device is also assumed, as CXL.cache requires, to answer a snoop for a line
-whose GO it has taken only after that line's data has arrived.
+A device that waits for its own request first deadlocks the line. A snoop
+for a line whose GO the device has taken may be answered before the line's
+data arrives, from the granted state, or after it.
 
 Payload check
 -------------
@@ -549,7 +558,10 @@ with ``C[k] = 64'h9E3779B97F4A7C15 * (k + 1)`` truncated to 64 bits and
 when the data leaves S4. D2H data is checked against the version that its
 entry expects. Poisoned data, bogus data that was not expected, data
 without bogus where bogus was expected, and data for a UQID that has no
-entry waiting for data are each logged and counted as errors.
+entry waiting for data are each logged and counted as errors. Data that
+fails the check, is poisoned or has the wrong bogus flag still completes its
+entry as if it had been as expected, with the same final write, so the
+version steps where correct data would have stepped it.
 
 A data beat is judged against the table as it stands in the cycle after the
 port takes it, when its lookup is made. A beat whose UQID has no entry
@@ -565,9 +577,11 @@ Each domain has its own reset, synchronized in its own domain by two flops
 that carry both the assertion and the release. A third flop gives the
 internal reset, so it is an ordinary synchronous signal and follows the pin
 three clock edges late. The output of the second flop serves as the reset of
-the next cycle for the link readies, which must already be low in the first
-cycle of a core reset. With test_mode high the reset port drives the
-flops directly, for scan. A reset must be held for at least 8 cycles of
+the next cycle for the link readies and mgmt_in_ready, which must already be
+low in the first cycle of a reset of their domain. The output valids are
+cleared by the internal reset itself, one edge after the readies fall (Fixed
+stage counts in :doc:`interface`). With test_mode high the reset port drives
+the flops directly, for scan. A reset must be held for at least 8 cycles of
 its domain's clock. While a domain's internal reset is asserted, every clock
 gate of that domain is open.
 
@@ -611,17 +625,22 @@ Checker, counters and event log
 The checker counts messages of each of the eight link channels, errors
 (every event, whether logged or dropped), core cycles, completed
 transactions (device requests, BISnp and agent requests that finish at S4,
-not holds) and the longest entry life (from
-allocation to free, in cycles, kept in 16 bits). For a snoop or pull entry
-the life includes any wait for its write-back register. Events reach the single-ported
-event log through a four-entry FIFO. At most one event a cycle enters the
-FIFO, the pipeline's event winning over the pending table's. Every event is
+not holds) and the longest entry life (from allocation to free, in cycles,
+kept in 16 bits and saturating at FFFFh). For a snoop or pull entry the life
+includes any wait for its write-back register. Events reach the
+single-ported event log through a four-entry FIFO. The pending table lets
+at most one of its events out a cycle, the data beat's first, then the
+response's, then the timeout's. At most one event a cycle enters the FIFO,
+the pipeline's event winning over the pending table's. Every event is
 registered at its source and again in front of the FIFO, so it enters the
 FIFO two cycles after the cycle that raised it; counters follow one or two
-cycles after the events they count. The log takes one record a cycle, because its writes go ahead of readout. The FIFO
-therefore does not fill in practice. An event that loses in its cycle, or
-finds the log holding 128 records, is dropped and counted. The log is a ring of 128 records of 64 bits (code in 63:58, ID in
-57:46, line address in 45:0), read out oldest first through the registers.
+cycles after the events they count. The log takes one record a cycle,
+because its writes go ahead of readout. The FIFO therefore does not fill in
+practice. An event that loses in its cycle, in the pending table or in front
+of the FIFO, or finds the log holding 128 records, is dropped, and counted
+as an error and as dropped (COUNTER 8 and 12). The log is a ring of 128
+records of 64 bits (code in 63:58, ID in 57:46, line address in 45:0), read
+out oldest first through the registers.
 
 .. list-table:: Event codes
    :header-rows: 1

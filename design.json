@@ -70,6 +70,7 @@
       "+test=victims",
       "+test=replay",
       "+test=races",
+      "+test=timeouts",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

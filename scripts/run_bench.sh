@@ -16,6 +16,7 @@ runs=(
   "+test=victims"
   "+test=replay"
   "+test=races"
+  "+test=timeouts"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )

@@ -394,6 +394,70 @@ module foix_hce_tb;
     mgmt_rst_n = 1;
   endtask
 
+  // With mgmt_rst_n first sampled low at edge m, a read header of ID is
+  // offered from the cycle after edge m + 2, the first cycle of the internal
+  // reset, and held until it is taken. The internal reset ends three edges
+  // after the pin, so with the pin first sampled high at edge r the word may
+  // be taken at edge r + 3 at the earliest, and it must then be answered.
+  task automatic mgmt_reset_offered(int cycles);
+    realtime fall;
+    longint taken_before;
+    int taken_edge;
+    int waited;
+    logic [31:0] status_word;
+    logic [31:0] data_word;
+
+    mgmt_sync();
+    repeat (4) @(negedge mgmt_clk);
+    if (!u_mgmt.quiet()) fail("bench: the management side is not idle before the reset");
+
+    // pin low at this negedge, so edge m follows it
+    @(negedge mgmt_clk);
+    fall = $realtime;
+    mgmt_rst_n = 0;
+    u_mgmt.abort = 1;
+    taken_before = u_mgmt.words_taken;
+    repeat (3) @(posedge mgmt_clk);
+    #1.0;
+    u_mgmt.send_q.push_back({4'h2, 16'h0000, REG_ID});
+    u_mgmt.last_q.push_back(1'b1);
+    repeat (cycles - 2) @(negedge mgmt_clk);
+    mgmt_rst_n = 1;
+    u_mgmt.abort = 0;
+
+    // the word and its answer
+    for (waited = 0; waited < 100 && u_mgmt.words_taken == taken_before; waited++) @(negedge mgmt_clk);
+    if (u_mgmt.words_taken == taken_before) begin
+      fail($sformatf("management reset of %0d cycles: a read header offered from edge m + 3 was never taken", cycles));
+      u_mgmt.flush();
+      return;
+    end
+    taken_edge = int'((u_mgmt.taken_time - fall) / 4.0);
+    if (taken_edge < cycles + 3) begin
+      fail($sformatf("management reset of %0d cycles: read header taken at edge m + %0d, before edge r + 3 = m + %0d",
+                     cycles, taken_edge, cycles + 3));
+    end
+    for (waited = 0; waited < 100 && u_mgmt.answer_q.size() < 2; waited++) @(negedge mgmt_clk);
+    if (u_mgmt.answer_q.size() < 2) begin
+      fail($sformatf("management reset of %0d cycles: the read header taken at edge m + %0d got %0d answer words", cycles,
+                     taken_edge, u_mgmt.answer_q.size()));
+      u_mgmt.flush();
+      return;
+    end
+    status_word = u_mgmt.answer_q.pop_front();
+    void'(u_mgmt.answer_last_q.pop_front());
+    data_word = u_mgmt.answer_q.pop_front();
+    void'(u_mgmt.answer_last_q.pop_front());
+    if (status_word != {4'h2, 4'h0, 12'h000, REG_ID} || data_word != ID_VALUE) begin
+      fail($sformatf("management reset of %0d cycles: the read of ID taken at edge m + %0d answered %08h %08h", cycles,
+                     taken_edge, status_word, data_word));
+    end
+    $display("management reset of %0d cycles: read of ID offered from edge m + 3, taken at edge m + %0d", cycles,
+             taken_edge);
+    repeat (20) @(negedge mgmt_clk);
+    if (!u_mgmt.quiet()) fail($sformatf("management reset of %0d cycles: more answer words than asked for", cycles));
+  endtask
+
   // management accesses
   task automatic mgmt_sync();
     while (!u_mgmt.idle()) @(negedge mgmt_clk);
@@ -1038,8 +1102,8 @@ module foix_hce_tb;
     scan_en = 0;
     scan_in = '0;
 
-    // watchdog
-    watchdog_ns = 400000;
+    // watchdog, longer for the entry lives of 2^16 cycles in the timeouts run
+    watchdog_ns = test_name == "timeouts" ? 600000 : 400000;
     fork
       begin
         #(watchdog_ns * 1.0ns);
@@ -1077,6 +1141,7 @@ module foix_hce_tb;
         run_final_writes();
       end
       "races": run_races();
+      "timeouts": run_timeouts();
       "random": run_random();
       "table": run_table();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1288,6 +1353,9 @@ module foix_hce_tb;
     // management reset while idle, and an access in its first cycle after
     mgmt_reset(8);
     u_mgmt.read_expect(REG_ID, ID_VALUE);
+
+    // a read header offered into management resets of three lengths
+    for (int length = 8; length <= 12; length += 2) mgmt_reset_offered(length);
     repeat (400) @(negedge core_clk);
     stop_traffic();
     u_device.wait_idle(8000, "traffic around the management reset");
@@ -1574,6 +1642,60 @@ module foix_hce_tb;
     expected_soft = 0;
     u_mgmt.read_expect(REG_COUNTER + 4 * COUNT_DROPPED, 32'h0);
     final_checks(1);
+
+    // stale data and a stale response that meet in the table
+    stale_pair_sweep(12'h392, 12'h391);
+    stale_pair_sweep(12'(ENTRIES - 1), 12'h000);
+    expected_errors = 2;
+    final_checks(1);
+  endtask
+
+  // A stale data beat taken at edge k and a stale response at edge k + d,
+  // for d on both sides of the offset at which the two reach the table in
+  // one cycle. Both events must be counted in COUNTER 8, and each must be
+  // logged or counted as dropped in COUNTER 12.
+  task automatic stale_pair_sweep(logic [11:0] data_uqid, logic [11:0] rsp_uqid);
+    logic [63:0] records [$];
+    logic [31:0] errors;
+    logic [31:0] dropped;
+    longint k;
+    int logged [2];
+    int other;
+
+    for (int d = -4; d <= 7; d++) begin
+      clear_counters();
+      k = u_device.edge_count + 20;
+      u_device.send_data_at(data_uqid, '0, k);
+      u_device.send_response_at(RSP_IHITI, rsp_uqid, k + d);
+      u_device.wait_idle(200, "stale pair");
+      if (u_device.last_data_edge != k || u_device.last_rsp_edge != k + d) begin
+        fail($sformatf("bench: stale pair: data at edge %0d and response at %0d, planned %0d and %0d",
+                       u_device.last_data_edge, u_device.last_rsp_edge, k, k + d));
+      end
+      repeat (20) @(negedge core_clk);
+
+      read_counter(COUNT_ERRORS, errors);
+      read_counter(COUNT_DROPPED, dropped);
+      read_log(records);
+      logged = '{0, 0};
+      other = 0;
+      foreach (records[i]) begin
+        if (records[i][63:58] == EV_STALE_ID && records[i][57:46] == data_uqid) logged[0]++;
+        else if (records[i][63:58] == EV_STALE_ID && records[i][57:46] == rsp_uqid) logged[1]++;
+        else other++;
+      end
+      $display("stale pair: data UQID %03h at edge k, response UQID %03h at k %s %0d: COUNTER 8 = %0d, %0d and %0d logged, COUNTER 12 = %0d",
+               data_uqid, rsp_uqid, d < 0 ? "-" : "+", d < 0 ? -d : d, errors, logged[0], logged[1], dropped);
+      if (errors != 2) begin
+        fail($sformatf("stale data UQID %03h at edge k and response UQID %03h at k %s %0d: COUNTER 8 = %0d, expected 2",
+                       data_uqid, rsp_uqid, d < 0 ? "-" : "+", d < 0 ? -d : d, errors));
+      end
+      if (other != 0 || logged[0] > 1 || logged[1] > 1 || logged[0] + logged[1] + int'(dropped) != 2) begin
+        fail($sformatf("stale data UQID %03h at edge k and response UQID %03h at k %s %0d: %0d and %0d records, %0d others, COUNTER 12 = %0d",
+                       data_uqid, rsp_uqid, d < 0 ? "-" : "+", d < 0 ? -d : d, logged[0], logged[1], other, dropped));
+        foreach (records[i]) $display("  record %0d: %s", i, record_text(records[i]));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------
@@ -3033,6 +3155,405 @@ module foix_hce_tb;
     bisnp_op(BISNP_CUR, line, int'(BIRSP_E));
     device_op(D2H_RDSHARED, line);
     for (int a = 1; a < 4; a++) device_op(D2H_RDSHARED, writer_line(a));
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // timeouts: entries that live past 65,535 cycles, under limits at the top
+  // of the TIMEOUT range and under a limit written late, and timeouts that
+  // meet other table events in their cycle
+  localparam int OPEN_GAP = 64;
+  localparam int LONG_LIFE = 70000;
+  localparam int TOP_LIMIT = 65535;
+  localparam int NEAR_TOP_LIMIT = 65516;
+  localparam int LATE_LIMIT = 25496;
+  localparam int LATE_WRITE = 71032;
+  localparam int MEET_LIMIT = 150;
+  localparam logic [11:0] STALE_UQID = 12'h300;
+
+  // A timeout is raised up to ENTRIES + 2 cycles after its entry passes the
+  // limit, enters the event FIFO two cycles later, and the counters follow
+  // within two more.
+  localparam int TIMEOUT_SPAN = ENTRIES + 2 + 4;
+
+  // The device takes a snoop or pull a few cycles after S4 allocates its
+  // entry, so that edge bounds the allocation from above and, less
+  // OPEN_LEAD, from below.
+  localparam int OPEN_LEAD = 16;
+
+  // entries opened for a timeout test, oldest first
+  int         open_uqid [$];
+  line_t      open_line [$];
+  longint     open_edge [$];
+  logic [3:0] agents_running;
+
+  task automatic start_entries();
+    open_uqid.delete();
+    open_line.delete();
+    open_edge.delete();
+    agents_running = 4'h0;
+    u_device.hold_snoops = 1;
+    u_device.hold_pulls = 1;
+  endtask
+
+  // the snoop or pull that the device took last
+  task automatic wait_entry(string what, int open_count);
+    int newest;
+    for (int waited = 0; waited < 1000 && u_device.uqids_open == open_count; waited++) @(negedge core_clk);
+    if (u_device.uqids_open != open_count + 1) begin
+      fail($sformatf("bench: %s: %0d snoops or pulls open, expected %0d", what, u_device.uqids_open, open_count + 1));
+      return;
+    end
+    newest = -1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (u_device.uqids[e].busy && (newest < 0 || u_device.uqids[e].opened > u_device.uqids[newest].opened)) newest = e;
+    end
+    open_uqid.push_back(newest);
+    open_line.push_back(u_device.uqids[newest].addr);
+    open_edge.push_back(u_device.uqids[newest].opened);
+    $display("%s: UQID %0d, line %012h, taken by the device at edge %0d", what, newest, u_device.uqids[newest].addr,
+             u_device.uqids[newest].opened);
+  endtask
+
+  // an agent's Read of a line that the device holds in E (SnpData), or
+  // RdOwn of one that it holds in S (SnpInv)
+  task automatic open_agent_entry(int agent, logic [1:0] operation, line_t line);
+    agent_outcome_t outcome;
+    string what;
+    int open_count;
+    if (operation == AGENT_READ) what = "Read";
+    else what = "RdOwn";
+    outcome = u_device.model.agent_request(agent, operation, line, 0);
+    if (!outcome.snoop) fail($sformatf("bench: agent %0d on line %012h predicts no snoop", agent, line));
+    u_device.expected_snoops.push_back(line);
+    u_device.expected_snoop_ops.push_back(outcome.snoop_opcode);
+    set_agent(agent, 0, line & ~mask_of(12), 1, 1, operation == AGENT_READ, operation == AGENT_RDOWN, 0, 16'h0061 + agent);
+    agents_running[agent] = 1;
+    open_count = u_device.uqids_open;
+    enable_agents(agents_running);
+    wait_entry($sformatf("agent %0d %s snoop entry", agent, what), open_count);
+  endtask
+
+  // a DirtyEvict of a line that the device holds in E
+  task automatic open_pull_entry(line_t line);
+    int open_count;
+    open_count = u_device.uqids_open;
+    void'(u_device.issue(D2H_DIRTYEVICT, line));
+    wait_entry("pull entry", open_count);
+  endtask
+
+  // a miss into a set whose four ways the device holds
+  task automatic open_victim_entry(line_t line);
+    int open_count;
+    open_count = u_device.uqids_open;
+    void'(u_device.issue(D2H_RDSHARED, line));
+    wait_entry("victim entry", open_count);
+  endtask
+
+  // COUNTER 8, read once edge when has passed. Every entry whose limit
+  // passed TIMEOUT_SPAN edges before the read must be counted, and none
+  // whose limit cannot have passed before the answer.
+  task automatic check_timeouts_at(string name, longint when, int limit);
+    logic [31:0] value;
+    longint read_start;
+    longint read_end;
+    int due;
+    int possible;
+    while (u_device.edge_count < when) @(negedge core_clk);
+    read_start = u_device.edge_count;
+    read_counter(COUNT_ERRORS, value);
+    read_end = u_device.edge_count;
+    due = 0;
+    possible = 0;
+    foreach (open_edge[i]) begin
+      if (open_edge[i] + limit + TIMEOUT_SPAN <= read_start) due++;
+      if (open_edge[i] - OPEN_LEAD + limit < read_end) possible++;
+    end
+    $display("%s: COUNTER 8 = %0d between edges %0d and %0d", name, value, read_start, read_end);
+    if (int'(value) < due || int'(value) > possible) begin
+      fail($sformatf("%s: COUNTER 8 = %0d between edges %0d and %0d, expected %0d to %0d timeouts", name, value,
+                     read_start, read_end, due, possible));
+    end
+  endtask
+
+  // nothing before the first limit, each entry within the span of its
+  // own, and no second timeout in four more passes of the scan
+  task automatic check_entry_timeouts(string name, int limit);
+    check_timeouts_at(name, open_edge[0] + limit - 200, limit);
+    foreach (open_edge[i]) check_timeouts_at(name, open_edge[i] + limit + TIMEOUT_SPAN, limit);
+    check_timeouts_at(name, open_edge[open_edge.size() - 1] + limit + TIMEOUT_SPAN + 4 * ENTRIES, limit);
+  endtask
+
+  // One timeout record an entry, with its UQID and line, and then the
+  // answers. Every entry has lived past 65,535 cycles, so COUNTER 11 must
+  // read FFFFh.
+  task automatic close_entries(string name);
+    logic [63:0] records [$];
+    logic [31:0] life;
+    int records_of [$];
+    read_log(records);
+    foreach (open_uqid[e]) records_of.push_back(0);
+    foreach (records[i]) begin
+      int found;
+      found = -1;
+      foreach (open_uqid[e]) begin
+        if (records[i][63:58] == EV_TIMEOUT && records[i][57:46] == 12'(open_uqid[e]) && records[i][45:0] == open_line[e]) found = e;
+      end
+      if (found < 0) fail($sformatf("%s: unexpected record %s", name, record_text(records[i])));
+      else records_of[found]++;
+    end
+    foreach (open_uqid[e]) begin
+      if (records_of[e] != 1) begin
+        fail($sformatf("%s: %0d timeout records for UQID %0d (line %012h), expected 1", name, records_of[e], open_uqid[e],
+                       open_line[e]));
+      end
+    end
+
+    u_device.release_snoops(0);
+    u_device.wait_idle(4000, name);
+    if (agents_running != 0) begin
+      wait_agents_done(agents_running, 100);
+      enable_agents(4'h0);
+    end
+    repeat (20) @(negedge core_clk);
+    read_counter(COUNT_LATENCY, life);
+    if (life != 32'h0000_FFFF) begin
+      fail($sformatf("%s: COUNTER 11 = %0d after entries of more than 65,535 cycles, expected 65,535 (FFFFh)", name, life));
+    end
+    expected_errors = open_uqid.size();
+    final_checks(1);
+  endtask
+
+  task automatic run_timeouts();
+    wait_sweep();
+    configure_standard(0, 0);
+    timeout_meets_events("timeout meets stale data", DEVICE_BASE | 46'h048, 0, 1, 0, 0);
+    timeout_meets_events("timeout meets stale responses", DEVICE_BASE | 46'h058, 1, 0, 1, 0);
+    timeout_meets_events("timeout meets stale data and responses", DEVICE_BASE | 46'h04A, 0, 1, 1, 0);
+    timeout_meets_events("timeout meets stale data, entry held on", DEVICE_BASE | 46'h04C, 0, 1, 0, 4 * ENTRIES);
+
+    core_reset(12);
+    timeout_top_limit();
+    core_reset(12);
+    timeout_near_top();
+    core_reset(12);
+    timeout_late_limit();
+  endtask
+
+  // Limit FFFFh: an agent's snoop entry and a pull entry, neither answered
+  // until both have timed out.
+  task automatic timeout_top_limit();
+    line_t read_line;
+    line_t pull_line;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    read_line = DEVICE_BASE | 46'h040;
+    pull_line = DEVICE_BASE | 46'h050;
+    device_op(D2H_RDOWN, read_line);
+    device_op(D2H_RDOWN, pull_line);
+    u_mgmt.write(REG_TIMEOUT, 32'(TOP_LIMIT));
+    clear_counters();
+
+    start_entries();
+    open_agent_entry(0, AGENT_READ, read_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_pull_entry(pull_line);
+    if (open_uqid.size() != 2) return;
+    check_entry_timeouts("limit 65,535", TOP_LIMIT);
+    close_entries("limit 65,535");
+  endtask
+
+  // Limit 65,516: six entries of every kind, opened OPEN_GAP cycles apart
+  // so that the scan meets each at another point of its pass.
+  task automatic timeout_near_top();
+    line_t read_lines [2];
+    line_t own_line;
+    line_t pull_lines [2];
+    line_t set_lines [5];
+
+    wait_sweep();
+    configure_standard(0, 0);
+    read_lines = '{DEVICE_BASE | 46'h040, DEVICE_BASE | 46'h042};
+    own_line = DEVICE_BASE | 46'h044;
+    pull_lines = '{DEVICE_BASE | 46'h050, DEVICE_BASE | 46'h053};
+    for (int t = 0; t < 5; t++) set_lines[t] = DEVICE_BASE | 46'h061 | (line_t'(t) << 9);
+    foreach (read_lines[i]) device_op(D2H_RDOWN, read_lines[i]);
+    device_op(D2H_RDSHARED, own_line);
+    foreach (pull_lines[i]) device_op(D2H_RDOWN, pull_lines[i]);
+    for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, set_lines[t]);
+    u_mgmt.write(REG_TIMEOUT, 32'(NEAR_TOP_LIMIT));
+    clear_counters();
+
+    start_entries();
+    open_agent_entry(0, AGENT_READ, read_lines[0]);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_pull_entry(pull_lines[0]);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_agent_entry(1, AGENT_RDOWN, own_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_victim_entry(set_lines[4]);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_pull_entry(pull_lines[1]);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_agent_entry(2, AGENT_READ, read_lines[1]);
+    if (open_uqid.size() != 6) return;
+    check_entry_timeouts("limit 65,516", NEAR_TOP_LIMIT);
+    close_entries("limit 65,516");
+  endtask
+
+  // Limit 0 while five entries are open. The oldest, a pull, is answered
+  // after LONG_LIFE cycles and COUNTER 11 must read FFFFh. LATE_WRITE
+  // cycles after the youngest was opened, the limit is written to
+  // LATE_LIMIT, which every open entry has passed, so each must time out
+  // within the span of the write.
+  task automatic timeout_late_limit();
+    logic [31:0] value;
+    line_t long_line;
+    line_t read_line;
+    line_t own_line;
+    line_t pull_line;
+    line_t set_lines [5];
+    longint written;
+
+    wait_sweep();
+    configure_standard(0, 0);
+    long_line = DEVICE_BASE | 46'h056;
+    read_line = DEVICE_BASE | 46'h040;
+    own_line = DEVICE_BASE | 46'h044;
+    pull_line = DEVICE_BASE | 46'h050;
+    for (int t = 0; t < 5; t++) set_lines[t] = DEVICE_BASE | 46'h061 | (line_t'(t) << 9);
+    device_op(D2H_RDOWN, long_line);
+    device_op(D2H_RDOWN, read_line);
+    device_op(D2H_RDSHARED, own_line);
+    device_op(D2H_RDOWN, pull_line);
+    for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, set_lines[t]);
+    u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
+    clear_counters();
+
+    start_entries();
+    open_pull_entry(long_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_agent_entry(0, AGENT_READ, read_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_agent_entry(1, AGENT_RDOWN, own_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_pull_entry(pull_line);
+    repeat (OPEN_GAP) @(negedge core_clk);
+    open_victim_entry(set_lines[4]);
+    if (open_uqid.size() != 5) return;
+
+    // the oldest answered with the limit still at 0
+    while (u_device.edge_count < open_edge[0] + LONG_LIFE) @(negedge core_clk);
+    u_device.retime_answer(12'(open_uqid[0]), '0, u_device.edge_count + 1, u_device.edge_count + 1);
+    for (int waited = 0; waited < 200 && u_device.uqids[open_uqid[0]].busy; waited++) @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    read_counter(COUNT_LATENCY, value);
+    if (value != 32'h0000_FFFF) begin
+      fail($sformatf("limit 0: COUNTER 11 = %0d after an entry of %0d cycles, expected 65,535 (FFFFh)", value, LONG_LIFE));
+    end
+    void'(open_uqid.pop_front());
+    void'(open_line.pop_front());
+    void'(open_edge.pop_front());
+
+    // the limit written late
+    while (u_device.edge_count < open_edge[open_edge.size() - 1] + LATE_WRITE) @(negedge core_clk);
+    read_counter(COUNT_ERRORS, value);
+    if (value != 0) fail($sformatf("limit 0: COUNTER 8 = %0d before the limit was written, expected no timeouts", value));
+    u_mgmt.write(REG_TIMEOUT, 32'(LATE_LIMIT));
+    mgmt_sync();
+    written = u_device.edge_count;
+    $display("limit written late: TIMEOUT = %0d answered at edge %0d", LATE_LIMIT, written);
+    check_timeouts_at("limit written late", written + TIMEOUT_SPAN, LATE_LIMIT);
+    check_timeouts_at("limit written late", written + TIMEOUT_SPAN + 4 * ENTRIES, LATE_LIMIT);
+    close_entries("limit written late");
+  endtask
+
+  // One entry times out while stale data beats, stale responses or both
+  // reach the table in every cycle in which its timeout may be raised. It
+  // is answered on the edge after the beats end, which is past the
+  // timeout's bound, or hold_after cycles later. Every event must be counted
+  // in COUNTER 8, the timeout exactly once, and each event logged or
+  // counted as dropped in COUNTER 12.
+  task automatic timeout_meets_events(string name, line_t line, bit pull, bit data_stream, bit rsp_stream,
+                                      int hold_after);
+    logic [63:0] records [$];
+    logic [31:0] errors;
+    logic [31:0] dropped;
+    logic [31:0] life;
+    longint first;
+    longint last;
+    longint data_before;
+    longint rsp_before;
+    longint planned;
+    int beats;
+    int stale;
+    int timeouts;
+
+    device_op(pull ? D2H_RDOWN : D2H_RDSHARED, line);
+    u_mgmt.write(REG_TIMEOUT, 32'(MEET_LIMIT));
+    clear_counters();
+    start_entries();
+    if (pull) open_pull_entry(line);
+    else open_agent_entry(0, AGENT_RDOWN, line);
+    if (open_uqid.size() != 1) return;
+
+    // one stale beat an edge on each stream
+    first = open_edge[0] - OPEN_LEAD + MEET_LIMIT - 8;
+    last = open_edge[0] + MEET_LIMIT + ENTRIES + 4;
+    data_before = u_device.xfers[2];
+    rsp_before = u_device.xfers[1];
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      if (data_stream) u_device.send_data_at(STALE_UQID | 12'(edge_number % 16), '0, edge_number);
+      if (rsp_stream) u_device.send_response_at(RSP_IHITI, STALE_UQID | 12'h010 | 12'(edge_number % 16), edge_number);
+    end
+    beats = int'(last - first + 1) * (int'(data_stream) + int'(rsp_stream));
+    u_device.retime_answer(12'(open_uqid[0]), '0, last + 1 + hold_after, last + 1 + hold_after);
+
+    // every beat on its edge, or the window is not covered
+    while (u_device.edge_count < last - 1) @(negedge core_clk);
+    @(posedge core_clk);
+    planned = last - first + 1;
+    if (u_device.xfers[2] - data_before != (data_stream ? planned : 0) ||
+        u_device.xfers[1] - rsp_before != (rsp_stream ? planned : 0)) begin
+      fail($sformatf("bench: %s: %0d data beats and %0d responses taken by edge %0d, planned %0d on each stream from edge %0d",
+                     name, u_device.xfers[2] - data_before, u_device.xfers[1] - rsp_before, last, planned, first));
+    end
+    u_device.wait_idle(1000 + hold_after, name);
+    wait_agents_done(agents_running, 100);
+    enable_agents(4'h0);
+    repeat (20) @(negedge core_clk);
+
+    read_counter(COUNT_LATENCY, life);
+    if (life < MEET_LIMIT + ENTRIES + 5) begin
+      fail($sformatf("bench: %s: entry life %0d cycles, too short for its timeout to be due", name, life));
+    end
+    read_counter(COUNT_ERRORS, errors);
+    read_counter(COUNT_DROPPED, dropped);
+    read_log(records);
+    stale = 0;
+    timeouts = 0;
+    foreach (records[i]) begin
+      if (records[i][63:58] == EV_TIMEOUT && records[i][57:46] == 12'(open_uqid[0]) && records[i][45:0] == open_line[0]) begin
+        timeouts++;
+      end else if (records[i][63:58] == EV_STALE_ID && records[i][57:51] == STALE_UQID[11:5]) begin
+        stale++;
+      end else begin
+        fail($sformatf("%s: unexpected record %s", name, record_text(records[i])));
+      end
+    end
+    $display("%s: %0d stale beats, entry life %0d, COUNTER 8 = %0d, %0d stale and %0d timeout records, COUNTER 12 = %0d",
+             name, beats, life, errors, stale, timeouts, dropped);
+    if (errors != 32'(beats + 1)) begin
+      fail($sformatf("%s: COUNTER 8 = %0d after %0d stale beats and the timeout of UQID %0d, expected %0d", name, errors,
+                     beats, open_uqid[0], beats + 1));
+    end
+    if (timeouts > 1) fail($sformatf("%s: %0d timeout records for UQID %0d", name, timeouts, open_uqid[0]));
+    if (stale + timeouts + int'(dropped) != int'(errors)) begin
+      fail($sformatf("%s: %0d records and %0d dropped (COUNTER 12) for %0d events counted", name, stale + timeouts,
+                     dropped, errors));
+    end
+    expected_errors = beats + 1;
     final_checks(1);
   endtask
 

@@ -148,11 +148,12 @@ module hce_device_model
     int         wanted;
   } bisnp_rec_t;
 
-  // snoop or pull in the device's hands
+  // snoop or pull in the device's hands, with the edge that took it
   typedef struct {
-    bit    busy;
-    line_t addr;
-    int    parts;
+    bit     busy;
+    line_t  addr;
+    int     parts;
+    longint opened;
   } uqid_rec_t;
 
   // one message in the trace ring
@@ -797,6 +798,7 @@ module hce_device_model
     uqids_open++;
     uqids[uqid].addr = addr;
     uqids[uqid].parts = with_data ? 2 : 1;
+    uqids[uqid].opened = edge_count + 1;
     delay = snoop_delay_min + random_below(snoop_delay_max - snoop_delay_min + 1);
     due = edge_count + 1 + delay;
     if (hold_snoops) due = 64'h7FFF_FFFF_FFFF;
@@ -910,6 +912,7 @@ module hce_device_model
         uqids_open++;
         uqids[rspdata].addr = addr;
         uqids[rspdata].parts = 1;
+        uqids[rspdata].opened = edge_count + 1;
         if (auto_pull) begin
           data_q.push_back('{uqid: rspdata, bogus: bogus, poison: reqs[cqid].inject_poison, payload: payload,
                              not_before: hold_pulls ? 64'h7FFF_FFFF_FFFF : edge_count + 1 + pull_delay});

@@ -68,8 +68,10 @@ Findings of the first review
      - high
      - Alive flags, idle halves while either side is down, no reset on the
        bundles, an error packet for an access cut by a core reset,
-       mgmt_in_ready low during a core reset.
-     - bench ``test=resets``
+       mgmt_in_ready low during a core reset and from the first cycle of a
+       management reset.
+     - bench ``test=resets`` (with a read header offered from the first
+       cycle of management resets of 8, 10 and 12 cycles)
    * - R7
      - The replay queue had no bound at admission, so a held transaction
        could vanish.
@@ -128,7 +130,10 @@ Lesser observations
    * - A device that never answers a snoop hangs its line.
      - An entry older than the timeout limit raises one timeout event.
      - bench ``test=replay`` (a snoop answered 200 ns late, and write pulls
-       held past limits around their life)
+       held past limits around their life); bench ``test=timeouts`` (limits
+       of FFFFh and 65,516 with an entry open on every index, a limit
+       written after 71,032 cycles, timeouts that meet stale data and
+       responses, short lives on every index)
    * - Device behaviour across a core reset, stale messages, and the version
        kept when a BISnp takes a line from an agent in M were open.
      - Settled in the specification (Resets; BISnp).

@@ -3160,8 +3160,9 @@ module foix_hce_tb;
 
   // --------------------------------------------------------------------
   // timeouts: entries that live past 65,535 cycles, under limits at the top
-  // of the TIMEOUT range and under a limit written late, and timeouts that
-  // meet other table events in their cycle
+  // of the TIMEOUT range and under a limit written late, short lives, and
+  // timeouts that meet other table events in their cycle. The long and
+  // short lives cover every entry index.
   localparam int OPEN_GAP = 64;
   localparam int LONG_LIFE = 70000;
   localparam int TOP_LIMIT = 65535;
@@ -3180,6 +3181,12 @@ module foix_hce_tb;
   // entry, so that edge bounds the allocation from above and, less
   // OPEN_LEAD, from below.
   localparam int OPEN_LEAD = 16;
+
+  // Data beats sent together complete their entries a few cycles after the
+  // port. While no traffic runs, each bank's write-back register takes a
+  // final write every other cycle, so even with every entry in one bank the
+  // last is freed within DRAIN_SPAN edges of the last beat.
+  localparam int DRAIN_SPAN = 2 * ENTRIES + 8;
 
   // entries opened for a timeout test, oldest first
   int         open_uqid [$];
@@ -3248,6 +3255,42 @@ module foix_hce_tb;
     open_count = u_device.uqids_open;
     void'(u_device.issue(D2H_RDSHARED, line));
     wait_entry("victim entry", open_count);
+  endtask
+
+  // lines of both banks for pull entries that fill the table, clear of the
+  // sets that the tests' own entries use
+  function automatic line_t fill_line(int index);
+    return exact_line(200 + index);
+  endfunction
+
+  task automatic own_fill_lines(int count);
+    for (int i = 0; i < count; i++) void'(u_device.issue(D2H_RDOWN, fill_line(i)));
+    u_device.wait_idle(4000, "RdOwn of the fill lines");
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  // UQIDs open at once must be exactly 0 to ENTRIES - 1
+  function automatic void check_every_uqid(string name, int uqid_list [$]);
+    bit seen [ENTRIES];
+    foreach (uqid_list[i]) begin
+      if (uqid_list[i] >= 0 && uqid_list[i] < ENTRIES) seen[uqid_list[i]] = 1;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!seen[e]) begin
+        fail($sformatf("%s: %0d entries open, none with UQID %0d", name, uqid_list.size(), e));
+        return;
+      end
+    end
+  endfunction
+
+  // Pull entries OPEN_GAP cycles apart until the table is full, so that an
+  // entry lives at every index beside the test's own.
+  task automatic fill_entries(string name);
+    for (int i = 0; i < ENTRIES && open_uqid.size() < ENTRIES; i++) begin
+      repeat (OPEN_GAP) @(negedge core_clk);
+      open_pull_entry(fill_line(i));
+    end
+    check_every_uqid(name, open_uqid);
   endtask
 
   // COUNTER 8, read once edge when has passed. Every entry whose limit
@@ -3331,6 +3374,7 @@ module foix_hce_tb;
     timeout_meets_events("timeout meets stale responses", DEVICE_BASE | 46'h058, 1, 0, 1, 0);
     timeout_meets_events("timeout meets stale data and responses", DEVICE_BASE | 46'h04A, 0, 1, 1, 0);
     timeout_meets_events("timeout meets stale data, entry held on", DEVICE_BASE | 46'h04C, 0, 1, 0, 4 * ENTRIES);
+    short_lives();
 
     core_reset(12);
     timeout_top_limit();
@@ -3338,6 +3382,50 @@ module foix_hce_tb;
     timeout_near_top();
     core_reset(12);
     timeout_late_limit();
+  endtask
+
+  // Short lives at every index: a pull entry on each, the data held until
+  // all ENTRIES are open and then sent at once. Under limit FFFFh none may
+  // time out. COUNTER 11 is at least the first entry's wait for its data,
+  // and at most the span from its allocation to the drain after the last
+  // beat.
+  task automatic short_lives();
+    int uqid_list [$];
+    logic [31:0] life;
+    longint first_open;
+    longint released;
+    longint lowest;
+    longint highest;
+
+    own_fill_lines(ENTRIES);
+    u_mgmt.write(REG_TIMEOUT, 32'(TOP_LIMIT));
+    clear_counters();
+    start_entries();
+    for (int i = 0; i < ENTRIES; i++) void'(u_device.issue(D2H_DIRTYEVICT, fill_line(i)));
+    u_device.wait_requests(4000, "short lives: held pulls");
+    first_open = u_device.edge_count;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (u_device.uqids[e].busy) begin
+        uqid_list.push_back(e);
+        if (u_device.uqids[e].opened < first_open) first_open = u_device.uqids[e].opened;
+      end
+    end
+    check_every_uqid("short lives", uqid_list);
+
+    u_device.release_snoops(0);
+    released = u_device.edge_count + 1;
+    u_device.wait_idle(4000, "short lives: data");
+    repeat (20) @(negedge core_clk);
+    read_counter(COUNT_LATENCY, life);
+    lowest = released - first_open;
+    highest = u_device.last_data_edge + DRAIN_SPAN - (first_open - OPEN_LEAD);
+    $display("short lives: %0d pulls from edge %0d, data from edge %0d to %0d, COUNTER 11 = %0d", uqid_list.size(),
+             first_open, released, u_device.last_data_edge, life);
+    if (longint'(life) < lowest || longint'(life) > highest) begin
+      fail($sformatf("short lives: COUNTER 11 = %0d, expected %0d to %0d", life, lowest, highest));
+    end
+    expected_errors = 0;
+    final_checks(1);
   endtask
 
   // Limit FFFFh: an agent's snoop entry and a pull entry, neither answered
@@ -3364,8 +3452,9 @@ module foix_hce_tb;
     close_entries("limit 65,535");
   endtask
 
-  // Limit 65,516: six entries of every kind, opened OPEN_GAP cycles apart
-  // so that the scan meets each at another point of its pass.
+  // Limit 65,516: six entries of every kind, then pull entries until every
+  // index is open, all OPEN_GAP cycles apart so that the scan meets each at
+  // another point of its pass.
   task automatic timeout_near_top();
     line_t read_lines [2];
     line_t own_line;
@@ -3382,6 +3471,7 @@ module foix_hce_tb;
     device_op(D2H_RDSHARED, own_line);
     foreach (pull_lines[i]) device_op(D2H_RDOWN, pull_lines[i]);
     for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, set_lines[t]);
+    own_fill_lines(ENTRIES - 6);
     u_mgmt.write(REG_TIMEOUT, 32'(NEAR_TOP_LIMIT));
     clear_counters();
 
@@ -3397,16 +3487,17 @@ module foix_hce_tb;
     open_pull_entry(pull_lines[1]);
     repeat (OPEN_GAP) @(negedge core_clk);
     open_agent_entry(2, AGENT_READ, read_lines[1]);
-    if (open_uqid.size() != 6) return;
+    fill_entries("limit 65,516");
+    if (open_uqid.size() != ENTRIES) return;
     check_entry_timeouts("limit 65,516", NEAR_TOP_LIMIT);
     close_entries("limit 65,516");
   endtask
 
-  // Limit 0 while five entries are open. The oldest, a pull, is answered
-  // after LONG_LIFE cycles and COUNTER 11 must read FFFFh. LATE_WRITE
-  // cycles after the youngest was opened, the limit is written to
-  // LATE_LIMIT, which every open entry has passed, so each must time out
-  // within the span of the write.
+  // Limit 0 while five entries of every kind and pull entries on the other
+  // indices are open. The oldest, a pull, is answered after LONG_LIFE cycles
+  // and COUNTER 11 must read FFFFh. LATE_WRITE cycles after the youngest was
+  // opened, the limit is written to LATE_LIMIT, which every open entry has
+  // passed, so each must time out within the span of the write.
   task automatic timeout_late_limit();
     logic [31:0] value;
     line_t long_line;
@@ -3428,6 +3519,7 @@ module foix_hce_tb;
     device_op(D2H_RDSHARED, own_line);
     device_op(D2H_RDOWN, pull_line);
     for (int t = 0; t < 4; t++) device_op(D2H_RDSHARED, set_lines[t]);
+    own_fill_lines(ENTRIES - 5);
     u_mgmt.read_expect(REG_TIMEOUT, 32'h0);
     clear_counters();
 
@@ -3441,7 +3533,8 @@ module foix_hce_tb;
     open_pull_entry(pull_line);
     repeat (OPEN_GAP) @(negedge core_clk);
     open_victim_entry(set_lines[4]);
-    if (open_uqid.size() != 5) return;
+    fill_entries("limit 0");
+    if (open_uqid.size() != ENTRIES) return;
 
     // the oldest answered with the limit still at 0
     while (u_device.edge_count < open_edge[0] + LONG_LIFE) @(negedge core_clk);

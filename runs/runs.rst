@@ -264,14 +264,25 @@ without fill.
      - 88,524 (logic cells, counted as for run 17)
      - 13,231
      - 65.9%
+   * - 19
+     - commit ecdc9a8 (port repairs: management reset ready, entry age saturated, table events counted), flow of run 18, one clean run
+     - sign-off: FAIL (clock slew at TT, 64.8 ps on 4 pins of one leaf net)
+     - +7.0
+     - 0
+     - +10.5
+     - none
+     - clean
+     - 88,188 (logic cells, counted as for run 17)
+     - 13,211
+     - 65.8%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`handoff_readback` (run 12's hand-off views read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`handoff_readback` (run 12's hand-off views read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density
 maps, and ``run12_final_layout.png``, run 12's final database with the
-cells coloured by unit, and ``run16_final_layout.png`` and
-``run18_final_layout.png`` in the same style. ``run9_timing.txt`` and ``run12_timing.txt`` hold
+cells coloured by unit, and ``run16_final_layout.png``,
+``run18_final_layout.png`` and ``run19_final_layout.png`` in the same style. ``run9_timing.txt`` and ``run12_timing.txt`` hold
 the worst setup and hold paths.

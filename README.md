@@ -8,51 +8,52 @@ payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
 SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-![Run 18, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run18_final_layout.png)
+![Run 19, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run19_final_layout.png)
 
-The block is signed off. Run 18 gives SIGNOFF PASS on all 27 checks of
-the machine's sign-off command, and release 1.1 is its hand-off. The run
-is `make signoff` in a clean checkout of commit cfbab21 with an empty
-build folder, through detailed routing, resumed from its routed database
-at commit 90b8b12 after the ECO stage stopped in the router; the ECO
-stage, the final database and the sign-off are those of 90b8b12
-(`runs/run18.rst`). One target of the specification is still missed and
-listed by the project's floorplan check: the netlist fills the frozen
-outline to 55.5% at the start, against a starting utilization of 54%.
+The current RTL is not signed off. Run 19, one `make signoff` in a clean
+checkout of commit ecdc9a8 with an empty build folder, passes 26 of the
+27 checks of the machine's sign-off command and fails one: four clock
+pins of one leaf net read 64.8 ps of slew at TT against 60 ps
+(`runs/run19.rst`). Release 1.1 (run 18) is the last release that is
+signed off, and it predates the port repairs of commit ecdc9a8 (Status,
+below). One target of the specification is also missed and listed by the
+project's floorplan check: the netlist fills the frozen outline to 55.7%
+at the start, against a starting utilization of 54%.
 
 ## Targets and results
 
-All figures are from run 18, run on 22 December 2026: synthesis to
-detailed routing at commit cfbab21, the ECO stage, final database and
-sign-off at commit 90b8b12 (record in `runs/run18.rst`, sign-off figures
-in `runs/signoff.csv`). Figures that rest on the SRAMs' typical-only
-Liberty are estimates.
+All figures are from run 19, run on 23 December 2026 at commit ecdc9a8
+(record in `runs/run19.rst`, sign-off figures in `runs/signoff.csv`),
+except the coverage and mutant figures, which are from the sign-off
+command's function checks in a clean checkout of commit 078ee31 (same RTL,
+with the bench of this checkout). Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lookup latency | at most 4 cycles | 4 | sign-off `bench`, `test=workload` |
 | 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 | sign-off `bench`, `test=workload` |
 | 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 | sign-off `bench`, `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +2.2 ps | sign-off `slack` |
-| hold at SS and FF | slack of 0 or more | +19.7 and +3.5 ps | sign-off `slack` |
-| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 23.9 ps; own script 28.6, 19.7, 14.0 ps | sign-off `clocks`, `make clock-skew` |
-| clock slew | at most 60 ps | 53.9 ps at TT | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over; 332.4 ps on one net before the ECO, 287.5 ps after | sign-off `electrical`, ECO stage |
-| RTL against the netlist | every output and register proven | pass; 117 of 43,162 compare points rest on 20,000 random cycles | sign-off `rtl` |
-| SLVT share | at most 32% of cells | 5.30% | `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.21% (8.4 mV) | sign-off `ir` |
-| power on the workload | | 43.4 mW at TT (estimate) | sign-off `power` |
-| standard-cell idle power | at most 15% of full load | 8.16% (1.09 mW against 13.34 mW) | `make idle-power` |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +7.0 ps | sign-off `slack` |
+| hold at SS and FF | slack of 0 or more | +40.4 and +10.5 ps | sign-off `slack` |
+| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 36.2 ps; own script 33.3, 26.5, 24.0 ps | sign-off `clocks`, `make clock-skew` |
+| clock slew | at most 60 ps | **64.8 ps at TT, missed** (4 of 14,034 clock pins) | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; 287.5 ps after routing | sign-off `electrical`, ECO stage |
+| RTL against the netlist | every output and register proven | pass; 117 of 43,420 compare points rest on 20,000 random cycles | sign-off `rtl` |
+| SLVT share | at most 32% of cells | 5.09% | `make slvt-share` |
+| static IR drop | at most 3% per rail | 1.20% (8.4 mV) | sign-off `ir` |
+| power on the workload | | 43.2 mW at TT (estimate) | sign-off `power` |
+| standard-cell idle power | at most 15% of full load | 7.83% (1.01 mW against 12.92 mW) | `make idle-power` |
 | DRC | no class of error beyond a stock block's | none beyond the stock blocks' rules | sign-off `drc` |
 | LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing` |
-| starting utilization | 54% | **55.5%, missed** (listed by the floorplan check) | floorplan's own count |
+| starting utilization | 54% | **55.7%, missed** (listed by the floorplan check) | floorplan's own count |
 | outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | sign-off `goals` |
 | withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
 | scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift` |
 | no control output unknown after reset | four-state run | pass | `make x-check` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
-| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 88,524 logic cells without fill, decap and tap from 63,204 synthesized cells, 65.9% of the core | `make slvt-share`, floorplan's own count |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants`, commit 078ee31 |
+| coverage | 90% lines and branches | 99.2% lines, 97.9% branches | sign-off `coverage`, commit 078ee31 |
+| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 88,188 logic cells without fill, decap and tap from 63,650 synthesized cells, 65.8% of the core | `make slvt-share`, floorplan's own count |
 
 ## Status
 
@@ -63,62 +64,68 @@ and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
 the clock network alone and check that they did, and the hand-off set.
+Open: sign-off of the current RTL (the clock slew above).
 
-The RTL changed twice after its freeze. Commit 187f4ab served the sign-off
-rtl check of run 12 (`runs/rtl_check.rst`). The final writes then answered
-the failing throughput figures, and with them the register file and
-egress lost the register-select fanout that made run 12's worst path
-(`runs/fanout_placement.rst`).
+The RTL changed three times after its freeze. Commit 187f4ab served the
+sign-off rtl check of run 12 (`runs/rtl_check.rst`). The final writes
+then answered the failing throughput figures, and with them the register
+file and egress lost the register-select fanout that made run 12's worst
+path (`runs/fanout_placement.rst`). Commit ecdc9a8 repaired three rules
+at the ports: mgmt_in_ready is low from the first cycle of a management
+reset, an entry's age saturates at FFFFh for the timeout and COUNTER 11,
+and the pending table's events that lose in their cycle are counted. The
+bench cases that fail on the RTL of release 1.1 and pass on ecdc9a8 are
+listed in `runs/run19.rst`.
 
 ## Release 1.1
 
-Release 1.1 is the hand-off of run 18 and the first release that is
-signed off (SIGNOFF PASS). Its design and flow are those of commit
-90b8b12; the commits after it change only documents and records. The run
-went through detailed routing in a clean checkout of commit cfbab21 with
-an empty build folder; its ECO stage then stopped in the router, and the
+Release 1.1 is the hand-off of run 18 and the only release that is
+signed off (SIGNOFF PASS). It does not carry the port repairs of commit
+ecdc9a8. Its design and flow are those of commit 90b8b12. The run went
+through detailed routing in a clean checkout of commit cfbab21 with an
+empty build folder; its ECO stage then stopped in the router, and the
 run was resumed from the routed database at 90b8b12, whose ECO stage
-answers the one slew miss by a threshold swap (`runs/run18.rst`). A run
-of 90b8b12 from an empty build folder was not made. `make signoff` in a
-clean checkout rebuilds it, and `make handoff RUN=run18` then collects
-the set into `build/handoff/`: routed database (ODB, DEF), GDS, LEF,
-Liberty at SS, TT and FF, the logical and physical netlists, SPEF at
-each corner, the func and shift SDC, the pin order, the rebank note and
-the integration notes, with a manifest of sizes and SHA-256 sums. `make
-handoff-check` reads the views back. `signoff run signoff/foix_hce.toml
---release` on the same build gave SIGNOFF PASS with the recorded figures
-compared (`runs/run18.rst`). Release 1.1 is commit 6732f31, tagged
-`v1.1`; later commits change only documents.
+answers the one slew miss by a threshold swap (`runs/run18.rst`). `make
+handoff RUN=name` collects a set into `build/handoff/`: routed database
+(ODB, DEF), GDS, LEF, Liberty at SS, TT and FF, the logical and physical
+netlists, SPEF at each corner, the func and shift SDC, the pin order, the
+rebank note and the integration notes, with a manifest of sizes and
+SHA-256 sums. `make handoff-check` reads the views back. `signoff run
+signoff/foix_hce.toml --release` on run 18's build gave SIGNOFF PASS with
+the recorded figures compared (`runs/run18.rst`). Release 1.1 is commit
+6732f31; this checkout carries no tag for it.
 
 Release 1.0 (run 16, design and flow of commit e5299b2) was not signed
 off; it is kept in `doc/releases.rst`.
 
 Open and weak points:
 
-- The starting utilization is 55.5% against the specification's 54%. The
+- Clock slew at TT is 64.8 ps on four sinks of one leaf net of run 19,
+  against 60 ps. The net's buffer stands in the middle of a net 47 um
+  tall, and the wire makes most of the slew. The tree step splits a leaf
+  net only when a sink lies more than 30 um from its buffer, nothing in
+  the flow reads clock slew at TT before sign-off, and the ECO stage
+  leaves the clock network alone by design, so no step could catch or
+  mend it. A threshold swap of the buffer gave 63.4 ps.
+- No release or hand-off set was made of run 19.
+- The gate-level runs of the bench of this checkout were made on run
+  19's synthesized netlist only (pass), not on its final netlist.
+- The starting utilization is 55.7% against the specification's 54%. The
   outline is frozen by the die area goal, and the synthesis that keeps
   registers that power up undefined apart (needed by the rtl check) maps
-  875 more flops than run 16's. The floorplan check lists the miss and
-  fails if it goes away unlisted.
-- Hold at FF is +3.5 ps after routing, under the flow's own target of
-  5 ps (physical plan, "Repair margins"), and the worst data slew before
-  the ECO, 332.4 ps, was over the limit on one net and over the flow's
-  288 ps target. The ECO stage's threshold swaps answered both sign-off
-  limits in place.
+  875 more flops than run 16's; the port repairs add 86 more. The
+  floorplan check lists the miss and fails if it goes away unlisted.
 - The ECO stage's routing of changed nets on a cut-down copy of the die
   stopped with a segmentation fault inside the router on run 18's
   database, after routing, while writing pin access points. Its cause was
   not traced; repairs that need routing are not usable until it is.
 - The SRAM clock pins hang through a buffer of their own below their
   gate and arrive about 170 ps after the registers that drive their write
-  data at FF (tree step, placement estimates), which leaves most of the
-  hold repair on the SRAM inputs. After the tree step the SRAM clock pins
-  read up to 127 ps of slew at SS on placement estimates; whether the
-  sign-off clock slew item (53.9 ps at TT) counts the SRAM pins was not
-  read.
-- Detailed routing took 1 h 25 min on 14 threads with a first pass of
-  27,677 markers; the first pass's cause (`runs/routing_time.rst`) is not
-  removed.
+  data at FF (run 18's tree step, placement estimates), which leaves most
+  of the hold repair on the SRAM inputs.
+- Detailed routing took 1 h 50 min on 14 threads in run 19 with a first
+  pass of 28,759 markers; the first pass's cause (`runs/routing_time.rst`)
+  is not removed.
 - Register selects with wide fanout remain in the RTL: the pending
   table's event valid and S3's bank bit lead the worst paths after
   placement (`runs/fanout_placement.rst`).
@@ -127,14 +134,14 @@ Open and weak points:
   four open exchanges, one per way, so such a stream runs at four per
   device round trip. The specification exempts them from the throughput
   goals (specification, "Verification figures").
-- The design places 88,524 logic cells against the specification's
+- The design places 88,188 logic cells against the specification's
   estimate of 50,000 instances (physical plan, "Core size", gives the plan
   by unit).
 - One mutant survives the sign-off mutant run: the pending table's clock
   gate held open by its test enable. `make test` runs every bench run
   under an idle clock check that catches it (specification, "Idle clock
   check").
-- The rtl check proves all but 117 of 43,162 compare points; those rest
+- The rtl check proves all but 117 of 43,420 compare points; those rest
   on 20,000 random cycles.
 - The sign-off DRC deck runs on a sample of 64 of the die's 320 windows,
   as the command draws them.

@@ -805,6 +805,12 @@ inputs (database, scripts, constraints, macro set) changes.
      - the slow corner and the func mode alone, as sign-off loads them, so
        that the port budgets count from the same reference pin; setup
        misses left there are met by the same SLVT swaps
+   * - clock slew
+     - 5_5_clock_slew.odb
+     - at TT alone, a leaf net with a register clock pin over 56 ps gets
+       a copy of its buffer for the sinks beyond the worst one's side; the
+       new buffer alone is legalised and the touched nets are routed on
+       the whole die; fails if a split net still reads over 60 ps
    * - final
      - 6_final.odb, .def, .v, .gds, .spef
      - port nets named after their ports, database and DEF written before
@@ -858,6 +864,32 @@ its SLVT twin, which has the same outline and pins and a stronger drive.
 On run 18 one INVx1 driving both banks' ``port_tag[18]`` registers took
 the net from 332.4 ps to 287.5 ps, and the setup and hold swaps then met
 timing without routing.
+
+Clock slew stage
+~~~~~~~~~~~~~~~~
+
+Sign-off reads clock slew at TT against 60 ps, and nothing before it did.
+The tree step splits a leaf net only when a sink lies more than 30 um
+from its buffer, so a net whose buffer stands in the middle of a long
+spread of sinks stays whole. In run 19 one such net, 47 um tall with 16
+agent transaction registers, read 64.8 ps at its far sinks, of which its
+BUFx12 gave 25.4 ps and the wire the rest. The SLVT twin of the buffer
+gave 63.4 ps, so a threshold swap does not serve.
+
+The clock slew stage, after the ECO stages, loads the TT corner alone with
+the routed parasitics. A leaf net with a register clock pin over 56 ps
+(4 ps under the limit, for the difference from the sign-off extraction)
+gets a copy of its buffer on the same input net. The sinks are divided
+across the buffer along the net's longer side, and those on the worst
+sink's side (the far half, when every sink lies on one side) move to the
+copy, which is placed at their centre. Fillers and decaps within 3 um
+and two rows of it are taken out, every other cell is locked while it is
+legalised, and the gaps are filled again. The input net, the old leaf net
+and the new one are routed again on the whole die, since the cut-down
+routing of the ECO stage stopped in the router on run 19's database as on
+run 18's. After extraction the stage fails if a split net still reads
+over 60 ps at TT; on run 19's unsplit database it failed as it should.
+This is the one step after the tree that edits the clock network.
 
 The macro set that the flow sees comes from ``flow/platform_setup.sh``,
 which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives

@@ -63,7 +63,8 @@ model`, no error), the RTL, the testbench, which times every stream kind
 and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
-the clock network alone and check that they did, and the hand-off set.
+the clock network alone and check that they did, the clock slew stage
+after them, and the hand-off set.
 Open: sign-off of the current RTL (the clock slew above).
 
 The RTL changed three times after its freeze. Commit 187f4ab served the

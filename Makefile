@@ -131,11 +131,8 @@ $(eval $(call stage,5_3_eco.odb,5_3_eco,flow/eco.tcl,\
 $(eval $(call stage,5_4_eco_view.odb,5_4_eco_view,flow/eco_view.tcl,\
 	$(RESULTS)/5_3_eco.odb $(RESULTS)/5_2_route.spef $(COMMON) flow/eco_view.tcl flow/eco_swaps.tcl \
 	flow/views_corner.tcl flow/clock_network.tcl,$(DETAIL_ROUTE_CORES)))
-$(eval $(call stage,5_5_clock_slew.odb,5_5_clock_slew,flow/clock_slew.tcl,\
-	$(RESULTS)/5_4_eco_view.odb $(RESULTS)/5_2_route.spef $(COMMON) flow/clock_slew.tcl \
-	flow/views_corner.tcl,$(DETAIL_ROUTE_CORES)))
 $(eval $(call stage,6_final.odb,6_final,flow/final.tcl,\
-	$(RESULTS)/5_5_clock_slew.odb $(VIEWS) flow/final.tcl))
+	$(RESULTS)/5_4_eco_view.odb $(VIEWS) flow/final.tcl))
 
 # GDS, and the extracted timing of the final database
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/write_gds.sh

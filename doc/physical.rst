@@ -805,12 +805,6 @@ inputs (database, scripts, constraints, macro set) changes.
      - the slow corner and the func mode alone, as sign-off loads them, so
        that the port budgets count from the same reference pin; setup
        misses left there are met by the same SLVT swaps
-   * - clock slew
-     - 5_5_clock_slew.odb
-     - at TT alone, a leaf net with a register clock pin over 56 ps gets
-       a copy of its buffer for the sinks beyond the worst one's side; the
-       new buffer alone is legalised and the touched nets are routed on
-       the whole die; fails if a split net still reads over 60 ps
    * - final
      - 6_final.odb, .def, .v, .gds, .spef
      - port nets named after their ports, database and DEF written before
@@ -865,31 +859,32 @@ On run 18 one INVx1 driving both banks' ``port_tag[18]`` registers took
 the net from 332.4 ps to 287.5 ps, and the setup and hold swaps then met
 timing without routing.
 
-Clock slew stage
+Clock slew at TT
 ~~~~~~~~~~~~~~~~
 
-Sign-off reads clock slew at TT against 60 ps, and nothing before it did.
-The tree step splits a leaf net only when a sink lies more than 30 um
-from its buffer, so a net whose buffer stands in the middle of a long
-spread of sinks stays whole. In run 19 one such net, 47 um tall with 16
-agent transaction registers, read 64.8 ps at its far sinks, of which its
-BUFx12 gave 25.4 ps and the wire the rest. The SLVT twin of the buffer
-gave 63.4 ps, so a threshold swap does not serve.
+Sign-off reads clock slew at TT against 60 ps, and no step of the flow
+reads it. The tree step splits a leaf net only when a sink lies more than
+30 um from its buffer, so a net whose buffer stands in the middle of a
+long spread of sinks stays whole. In run 19 one such net, 47 um tall with
+16 agent transaction registers, read 64.8 ps at its far sinks, of which
+its BUFx12 gave 25.4 ps and the wire the rest. The SLVT twin of the
+buffer gave 63.4 ps, so a threshold swap does not serve.
 
-The clock slew stage, after the ECO stages, loads the TT corner alone with
-the routed parasitics. A leaf net with a register clock pin over 56 ps
-(4 ps under the limit, for the difference from the sign-off extraction)
-gets a copy of its buffer on the same input net. The sinks are divided
-across the buffer along the net's longer side, and those on the worst
-sink's side (the far half, when every sink lies on one side) move to the
-copy, which is placed at their centre. Fillers and decaps within 3 um
-and two rows of it are taken out, every other cell is locked while it is
-legalised, and the gaps are filled again. The input net, the old leaf net
-and the new one are routed again on the whole die, since the cut-down
-routing of the ECO stage stopped in the router on run 19's database as on
-run 18's. After extraction the stage fails if a split net still reads
-over 60 ps at TT; on run 19's unsplit database it failed as it should.
-This is the one step after the tree that edits the clock network.
+``flow/clock_slew.tcl`` is a repair for such nets on the routed database,
+outside the flow. It loads the TT corner alone with the routed
+parasitics, and gives a leaf net with a register clock pin over 56 ps a
+copy of its buffer on the same input net, for the sinks on the worst
+sink's side of the buffer along the net's longer side, placed at their
+centre and legalised alone. It routes the three touched nets on the
+whole die, since the ECO stage's cut-down routing stopped in the router
+on run 19's database as on run 18's, and fails if a split net still reads
+over 60 ps after extraction (on run 19's unsplit database it failed as it
+should). On run 19 the whole-die routing took 1,473 violations into its
+second pass, 1,361 into its third, and then stopped with DRT-1231 (a pin
+with no access point, on a net it had not touched), so the script is not
+part of the flow. The mend belongs in the tree step: split a leaf net by
+its extent or its estimated sink slew, and read clock slew at TT after
+the tree.
 
 The macro set that the flow sees comes from ``flow/platform_setup.sh``,
 which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives

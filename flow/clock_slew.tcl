@@ -6,6 +6,12 @@
 # net gets a copy of its buffer, on the same input net, for the sinks on the
 # far side of the worst one, placed at their centre. Only the new buffer
 # moves, and only the nets it touches are routed again.
+#
+# Not a stage of the flow. It was run at commit 4856b93 on run 19's ECO
+# database, as stage 5_5 between the ECO view and the final database, and
+# its routing stopped with DRT-1231 in the third pass. It takes the
+# Makefile's stage environment (PROJECT_DIR, RESULTS, REPORTS,
+# PLATFORM_DIR, MACRO_SET) and writes 5_5_clock_slew.odb.
 
 set ::env(VIEW_CORNER) typical
 source $::env(PROJECT_DIR)/flow/views_corner.tcl

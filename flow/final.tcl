@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed block
 
 source $::env(PROJECT_DIR)/flow/common.tcl
-read_db $results/5_5_clock_slew.odb
+read_db $results/5_4_eco_view.odb
 
 global_connect
 check_placement

@@ -68,6 +68,26 @@ session, the buffer's SLVT twin gave 63.4 ps, and its parent's as well
 the clock network and needs routing, and the ECO stage touches neither
 by design. Run 18's tree had no such net (53.9 ps at TT).
 
+A repair was tried on the routed database, ``flow/clock_slew.tcl``
+(physical plan, "Clock slew at TT"), wired in at commit 4856b93 as stage
+5_5 between the ECO view and the final database and run by ``make final``
+in this run's build folder. It gave the net a copy of its BUFx12 for the
+north sinks, legalised it (53 fillers placed back around it) and routed
+the three touched nets on the whole die, since the ECO stage's cut-down
+routing stopped in the router here as in run 18 (a trial of it on this
+database ended with the same segmentation fault in
+``updateDbAccessPoints``). The whole-die routing did not converge::
+
+  [INFO DRT-0199]   Number of violations = 1473.
+  [INFO DRT-0199]   Number of violations = 1361.
+  [ERROR DRT-1231] Pin s3_addr\[37\]$_DFF_P_/D does not have access point
+
+It took 44 minutes to that point on 14 threads, against the few minutes
+that three nets need, and the pin it stopped on is on a net it had not
+touched. The stage was taken out of the flow again, and the script stays
+in the tree outside the build. The final database and the sign-off above
+are those of the flow without it.
+
 The port repairs
 ----------------
 
@@ -186,10 +206,14 @@ Open
 ----
 
 - Sign-off fails on the clock slew at TT: 64.8 ps on four sinks of one
-  leaf net, against 60 ps. The next run needs the tree step to split a
-  leaf net by its extent or by its estimated sink slew, not only by the
-  distance of a sink from its buffer, and a check of clock slew at TT
-  after the tree step. Neither was made.
+  leaf net, against 60 ps. The repair on the routed database did not
+  route (above). The next run needs the tree step to split a leaf net by
+  its extent or by its estimated sink slew, not only by the distance of a
+  sink from its buffer, and a check of clock slew at TT after the tree
+  step. Neither was made.
+- The router's failures on the routed database (the segmentation fault of
+  the cut-down copy, DRT-1231 and slow convergence on the whole die) are
+  not traced.
 - No release was made of run 19, and no hand-off set was collected.
 - The gate-level runs of the extended bench were not made on the final
   netlist.

@@ -63,8 +63,7 @@ model`, no error), the RTL, the testbench, which times every stream kind
 and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
-the clock network alone and check that they did, the clock slew stage
-after them, and the hand-off set.
+the clock network alone and check that they did, and the hand-off set.
 Open: sign-off of the current RTL (the clock slew above).
 
 The RTL changed three times after its freeze. Commit 187f4ab served the
@@ -108,6 +107,10 @@ Open and weak points:
   the flow reads clock slew at TT before sign-off, and the ECO stage
   leaves the clock network alone by design, so no step could catch or
   mend it. A threshold swap of the buffer gave 63.4 ps.
+  `flow/clock_slew.tcl`, outside the flow, splits such a net with a copy
+  of its buffer on the routed database; at commit 4856b93 on run 19's
+  database its whole-die routing stopped with DRT-1231 in its third pass
+  (physical plan, "Clock slew at TT"), so the miss stands.
 - No release or hand-off set was made of run 19.
 - The gate-level runs of the bench of this checkout were made on run
   19's synthesized netlist only (pass), not on its final netlist.

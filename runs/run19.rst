@@ -39,9 +39,11 @@ clean checkout of commit 078ee31, which has the same RTL::
 with 99.2% of lines and 97.9% of branches covered and 29 of 30 mutants
 caught (96.7%, the one survivor is the pending table's clock gate held
 open by its test enable, which the idle clock check of ``make test``
-catches). The gate-level runs (gatesim) of that bench were made on run
-19's synthesized netlist only, where they passed; they were not made on
-run 19's final netlist with the extended bench.
+catches). The gate-level runs of that bench on run 19's synthesized and
+final netlists, from a clean checkout of commit 2183f89 (the same bench)
+on this run's build folder, passed as well::
+
+  PASS  gatesim      24 of 24 items passed, 882 s
 
 The clock slew miss
 -------------------
@@ -215,8 +217,6 @@ Open
   the cut-down copy, DRT-1231 and slow convergence on the whole die) are
   not traced.
 - No release was made of run 19, and no hand-off set was collected.
-- The gate-level runs of the extended bench were not made on the final
-  netlist.
 - The starting utilization (55.7% against 54%) stays a listed miss of the
   floorplan check.
 - The SRAM clock pins and the ECO stage's cut-down routing are as in run

@@ -26,7 +26,8 @@ All figures are from run 19, run on 23 December 2026 at commit ecdc9a8
 (record in `runs/run19.rst`, sign-off figures in `runs/signoff.csv`),
 except the coverage and mutant figures, which are from the sign-off
 command's function checks in a clean checkout of commit 078ee31 (same RTL,
-with the bench of this checkout). Figures that rest on the SRAMs'
+with the bench of this checkout). The gate-level runs of this bench on
+run 19's synthesized and final netlists pass (`runs/run19.rst`). Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
 
 | target | limit | measured | from |
@@ -112,8 +113,6 @@ Open and weak points:
   database its whole-die routing stopped with DRT-1231 in its third pass
   (physical plan, "Clock slew at TT"), so the miss stands.
 - No release or hand-off set was made of run 19.
-- The gate-level runs of the bench of this checkout were made on run
-  19's synthesized netlist only (pass), not on its final netlist.
 - The starting utilization is 55.7% against the specification's 54%. The
   outline is frozen by the die area goal, and the synthesis that keeps
   registers that power up undefined apart (needed by the rtl check) maps

@@ -122,8 +122,16 @@ $(eval $(call stage,4_cts.odb,4_cts,flow/cts.tcl,\
 	$(RESULTS)/3_place.odb $(COMMON) flow/cts.tcl flow/clock_split.tcl flow/port_registers.tcl,$(ROUTE_CORES)))
 $(eval $(call stage,5_1_grt.odb,5_1_grt,flow/global_route.tcl,\
 	$(RESULTS)/4_cts.odb $(COMMON) flow/global_route.tcl,$(ROUTE_CORES)))
+# Clock slew at TT on the global route: the split and its check, each in a
+# session of its own, since a session that splits the nets does not time
+# them again on the incremental global route
+$(RESULTS)/5_1_slew.stamp: $(RESULTS)/5_1_grt.odb $(COMMON) flow/route_clock_slew.tcl flow/views_corner.tcl FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(COMMON) flow/route_clock_slew.tcl flow/views_corner.tcl)
+$(RESULTS)/5_1_slew.odb: $(RESULTS)/5_1_slew.stamp
+	export CLOCK_SLEW_STEP=split && $(call run_stage,flow/route_clock_slew.tcl,5_1_slew_split,$(ROUTE_CORES))
+	export CLOCK_SLEW_STEP=check && $(call run_stage,flow/route_clock_slew.tcl,5_1_slew_check,$(ROUTE_CORES))
 $(eval $(call stage,5_2_route.odb,5_2_route,flow/detail_route.tcl,\
-	$(RESULTS)/5_1_grt.odb $(COMMON) flow/detail_route.tcl,$(DETAIL_ROUTE_CORES)))
+	$(RESULTS)/5_1_slew.odb $(COMMON) flow/detail_route.tcl,$(DETAIL_ROUTE_CORES)))
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb flow/extract.tcl
 	$(call run_stage,flow/extract.tcl,5_2_extract)
 $(eval $(call stage,5_3_eco.odb,5_3_eco,flow/eco.tcl,\

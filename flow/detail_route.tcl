@@ -1,7 +1,7 @@
 # Filler cells and detailed routing
 
 source $::env(PROJECT_DIR)/flow/common.tcl
-read_db $results/5_1_grt.odb
+read_db $results/5_1_slew.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

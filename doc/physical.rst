@@ -785,6 +785,12 @@ inputs (database, scripts, constraints, macro set) changes.
      - 5_1_grt.odb
      - global route (stops on overflow), repair on its parasitics, antenna
        check
+   * - clock slew
+     - 5_1_slew.odb
+     - at TT on the global route: leaf nets with a register clock pin
+       over 50 ps split by a copy of their buffer, routed again by the
+       incremental global router; a second session stops the flow over
+       55 ps (below)
    * - detailed route
      - 5_2_route.odb
      - fillers and decaps of each threshold voltage, detailed routing
@@ -862,29 +868,40 @@ timing without routing.
 Clock slew at TT
 ~~~~~~~~~~~~~~~~
 
-Sign-off reads clock slew at TT against 60 ps, and no step of the flow
-reads it. The tree step splits a leaf net only when a sink lies more than
-30 um from its buffer, so a net whose buffer stands in the middle of a
-long spread of sinks stays whole. In run 19 one such net, 47 um tall with
-16 agent transaction registers, read 64.8 ps at its far sinks, of which
-its BUFx12 gave 25.4 ps and the wire the rest. The SLVT twin of the
+Sign-off reads clock slew at TT against 60 ps. The tree step splits a
+leaf net only when a sink lies more than 30 um from its buffer, so a net
+whose buffer stands in the middle of a long spread of sinks stays whole,
+and the tree step's placement estimates do not see the wire that makes
+its slew. In run 19 one such net, 47 um tall with 16 agent transaction
+registers, read 40.6 ps at the tree step and 64.8 ps at sign-off, of
+which its BUFx12 gave 25.4 ps and the wire the rest. The SLVT twin of the
 buffer gave 63.4 ps, so a threshold swap does not serve.
 
-``flow/clock_slew.tcl`` is a repair for such nets on the routed database,
-outside the flow. It loads the TT corner alone with the routed
-parasitics, and gives a leaf net with a register clock pin over 56 ps a
-copy of its buffer on the same input net, for the sinks on the worst
-sink's side of the buffer along the net's longer side, placed at their
-centre and legalised alone. It routes the three touched nets on the
-whole die, since the ECO stage's cut-down routing stopped in the router
-on run 19's database as on run 18's, and fails if a split net still reads
-over 60 ps after extraction (on run 19's unsplit database it failed as it
-should). On run 19 the whole-die routing took 1,473 violations into its
-second pass, 1,361 into its third, and then stopped with DRT-1231 (a pin
-with no access point, on a net it had not touched), so the script is not
-part of the flow. The mend belongs in the tree step: split a leaf net by
-its extent or its estimated sink slew, and read clock slew at TT after
-the tree.
+The global route's parasitics do see it. Loaded with the TT corner alone,
+run 19's global route read 63.9 ps on that net, and its 1,491 leaf nets
+read between 0.75 and 1.19 times their slew at sign-off, within 1 ps at
+the two worst. The clock slew stage (``flow/route_clock_slew.tcl``)
+therefore sits between global and detailed routing, in two sessions with
+the TT corner alone. The first gives each leaf net with a register clock
+pin over 50 ps a copy of its buffer on the same input net, for the sinks
+on the worst sink's side of the buffer along the net's longer side (the
+far half when every sink lies on one side), placed at their centre and
+legalised alone, and routes the touched nets with the incremental global
+router. It does not time the new buffers on that route, so the second
+session reads the split database again and stops the flow if a register
+clock pin still reads over 55 ps, which leaves 5 ps for the step to the
+sign-off extraction. On run 19's global route the stage split two nets
+and left 47.5 ps at worst; fed the same route without the split, the
+check stopped the stage at 63.9 ps.
+
+``flow/clock_slew.tcl`` is the repair that was tried first, on the routed
+database, and is not part of the flow. It runs at commit 4856b93, as
+stage 5_5 between the ECO view and the final database: it splits the same
+way from 56 ps and routes the touched nets on the whole die. On run 19
+the ECO stage's cut-down routing stopped in the router as on run 18's
+database, and the whole-die routing took 1,473 violations into its second
+pass and 1,361 into its third, then stopped with DRT-1231 (a pin with no
+access point, on a net it had not touched).
 
 The macro set that the flow sees comes from ``flow/platform_setup.sh``,
 which lists the kit's SRAMs without the withdrawn fakeram7_256x256 and gives

@@ -918,14 +918,16 @@ and the eight chains.
 Status
 ------
 
-Run 12 (:doc:`../runs/run12`) is the RTL of commit 187f4ab on this
-floorplan, built by ``make signoff`` from a clean checkout. It routed with
-no violation in 3 h 36 min on 14 threads, at 80,997 cells without fill
-and 60.9% utilization. The ECO stage met the one setup miss (-0.1 ps at
-SS) by 93 SLVT swaps in place, 33 of them clock buffers, and the sign-off
-command gives SIGNOFF PASS on the final database and GDS: setup +24.6 ps
-at SS, hold +12.4 ps at SS and +1.8 ps at FF, clock slew 53.6 ps at TT,
-port registers within 40.1 ps of core_clk's mean at SS, IR drop 1.30% at
+Run 20 (:doc:`../runs/run20`) is the RTL of commit ecdc9a8 on this
+floorplan with the flow of commit 8f730a6, built by ``make signoff``; its
+stages up to global route are run 19's, whose stamps matched. The clock
+slew stage split two leaf nets, detailed routing ended with no violation
+in 1 h 23 min on 14 threads, at 88,190 logic cells and 65.8%
+utilization, and the ECO stage met the routed setup miss (-33.8 ps at SS)
+by 90 SLVT swaps in place, with the clock network unchanged. The sign-off
+command gives SIGNOFF PASS on the final database and GDS: setup +5.6 ps
+at SS, hold +39.7 ps at SS and +10.2 ps at FF, clock slew 44.9 ps at TT,
+port registers within 35.1 ps of core_clk's mean at SS, IR drop 1.20% at
 worst, no DRC marker outside the stock blocks' rules on the 64 windows
 that it checks. Figures that involve the SRAMs rest on their typical-only
 Liberty.

@@ -1,6 +1,60 @@
 Releases
 ========
 
+1.2
+---
+
+Release 1.2 is the hand-off of run 20 and is signed off: the sign-off
+command gave SIGNOFF PASS on all 27 checks that apply (seven not
+applicable, with their reasons). It carries the port repairs of commit
+ecdc9a8 (management reset ready, entry age saturated at FFFFh, table
+events that lose in their cycle counted) and the clock slew stage on the
+global route. The design and flow are those of commit 8f730a6, and the
+release is the commit that adds this entry (tag ``v1.2``). The run was
+``make signoff`` in a clean checkout of 8f730a6 on 23 December 2026,
+whose build folder held run 19's databases from synthesis to global
+route with stamps that matched; every later stage ran in that checkout
+(:doc:`../runs/run20`). The set was collected by ``make handoff
+RUN=run20`` and read back (:doc:`../runs/handoff_readback`).
+``signoff run signoff/foix_hce.toml --release`` on the same build gave
+SIGNOFF PASS (28 checks passed, the 22 recorded figures among them), and ``signoff lock`` in the working
+checkout passed.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, hold at FF
+     - +5.6 ps, +10.2 ps
+   * - port skew, clock slew at TT
+     - 35.1 ps (62.5 allowed), 44.9 ps (60 allowed)
+   * - lookup, alternating, worst stream
+     - 4, 1,000 and 2,000 cycles
+   * - logic cells placed, utilization
+     - 88,190, 65.8%
+   * - die
+     - 152.28 x 197.64 um (30,097 um2)
+   * - IR drop, workload power at TT
+     - 1.20%, 43.2 mW (estimate)
+   * - SLVT share, idle power
+     - 5.08%, 7.84% of full load
+   * - coverage, mutants
+     - 99.2% lines, 97.9% branches; 29 of 30 and 20 of 20 caught
+   * - DRC, LVS, routing
+     - clean
+
+Open items:
+
+- The starting utilization is 55.7% against the specification's 54%, in
+  the frozen outline; the floorplan check lists it as a miss.
+- The stages from synthesis to global route were built in run 19's
+  checkout of ecdc9a8; no run of 8f730a6 from an empty build folder was
+  made.
+- The ECO stage's routing of changed nets stopped in the router on run
+  18's and run 19's databases, so repairs that need routing are not
+  usable; run 20 needed none.
+
 1.1
 ---
 

@@ -243,6 +243,40 @@ FF reads 0.8 ps better. The top's -235.0 ps on the link outputs is the
 model's clock insertion in its arcs, as on run 16 above; it was not
 broken down again for run 18.
 
+Release 1.2 (run 20)
+--------------------
+
+``make handoff RUN=run20`` collected the set from run 20's final database
+after ``make signoff``, in the same checkout (commit 8f730a6), and read
+it back (2 min 10 s). The manifest ties it to the sign-off::
+
+  commit of make handoff: 8f730a62a7c911b2fe4d2e7a6d7262c06d636c95 with 1 changed files
+  RTL commit of the database: ecdc9a84838c4591418763fd242a9290da65f800
+  RTL of this checkout matches the synthesis stamp of the database: yes
+  sign-off: PASS on this database and GDS (signoff 1.6d)
+
+The one changed file is ``runs/signoff.csv``, which the sign-off run
+rewrote with its figures. The abstract, Liberty and SDC read back as on
+run 18, and the SPEF with the netlist gives::
+
+  readback: LEF macro foix_hce 152.280 x 197.640 um, class BLOCK
+  readback: 1410 signal pins alike in LEF, Liberty and netlist; supplies VDD VSS
+  readback: top at SS, link out: 622 endpoints, worst setup slack -146.5 ps at h2d_data_payload[497]
+  readback: 606 drivers without parasitics, 0 of them with a load
+  readback: slow, setup worst slack 5.6 ps, total 0.0 ps
+  readback: slow, hold worst slack 39.7 ps, total 0.0 ps
+  readback: typical, setup worst slack 250.4 ps, total 0.0 ps
+  readback: typical, hold worst slack 23.6 ps, total 0.0 ps
+  readback: fast, setup worst slack 373.9 ps, total 0.0 ps
+  readback: fast, hold worst slack 10.2 ps, total 0.0 ps
+
+Sign-off read +5.6, +254.7 and +380.1 ps of setup and +39.7, +23.6 and
++10.2 ps of hold at SS, TT and FF. Hold and setup at SS repeat it; setup
+at TT and FF reads 4.3 and 6.2 ps worse here, for a cause not traced
+(on run 18 it read 0.8 ps better at FF). The top's -146.5 ps on the link
+outputs is the model's clock insertion in its arcs, as on run 16 above;
+it was not broken down again for run 20.
+
 Not checked
 -----------
 

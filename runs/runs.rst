@@ -275,10 +275,21 @@ without fill.
      - 88,188 (logic cells, counted as for run 17)
      - 13,211
      - 65.8%
+   * - 20
+     - commit 8f730a6 (RTL of ecdc9a8; clock slew stage on the global route), stages to global route from run 19's build with matching stamps
+     - sign-off: PASS
+     - +5.6
+     - 0
+     - +10.2
+     - none
+     - clean
+     - 88,190 (logic cells, counted as for run 17)
+     - 13,212
+     - 65.8%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`handoff_readback` (run 12's hand-off views read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`run20`, :doc:`handoff_readback` (the hand-off views of runs 12, 16, 18 and 20 read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density

@@ -8,43 +8,40 @@ payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
 SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-![Run 19, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run19_final_layout.png)
+![Run 20, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run20_final_layout.png)
 
-The current RTL is not signed off. Run 19, one `make signoff` in a clean
-checkout of commit ecdc9a8 with an empty build folder, passes 26 of the
-27 checks of the machine's sign-off command and fails one: four clock
-pins of one leaf net read 64.8 ps of slew at TT against 60 ps
-(`runs/run19.rst`). Release 1.1 (run 18) is the last release that is
-signed off, and it predates the port repairs of commit ecdc9a8 (Status,
-below). One target of the specification is also missed and listed by the
-project's floorplan check: the netlist fills the frozen outline to 55.7%
-at the start, against a starting utilization of 54%.
+The current RTL is signed off. Run 20, `make signoff` in a clean checkout
+of commit 8f730a6, gives SIGNOFF PASS from the machine's sign-off command
+on all 27 checks that apply, and every own script passes
+(`runs/run20.rst`). Release 1.2 is its hand-off set. The checkout's build
+folder held run 19's databases from synthesis to global route, whose
+stamps matched, so the run built everything from the clock slew stage on;
+run 19 built those stages from an empty build folder. One target of the
+specification is missed and listed by the project's floorplan check: the
+netlist fills the frozen outline to 55.7% at the start, against a starting
+utilization of 54%.
 
 ## Targets and results
 
-All figures are from run 19, run on 23 December 2026 at commit ecdc9a8
-(record in `runs/run19.rst`, sign-off figures in `runs/signoff.csv`),
-except the coverage and mutant figures, which are from the sign-off
-command's function checks in a clean checkout of commit 078ee31 (same RTL,
-with the bench of this checkout). The gate-level runs of this bench on
-run 19's synthesized and final netlists pass (`runs/run19.rst`). Figures that rest on the SRAMs'
-typical-only Liberty are estimates.
+All figures are from run 20, run on 23 December 2026 at commit 8f730a6
+(record in `runs/run20.rst`, sign-off figures in `runs/signoff.csv`).
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lookup latency | at most 4 cycles | 4 | sign-off `bench`, `test=workload` |
 | 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 | sign-off `bench`, `test=workload` |
 | 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 | sign-off `bench`, `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +7.0 ps | sign-off `slack` |
-| hold at SS and FF | slack of 0 or more | +40.4 and +10.5 ps | sign-off `slack` |
-| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 36.2 ps; own script 33.3, 26.5, 24.0 ps | sign-off `clocks`, `make clock-skew` |
-| clock slew | at most 60 ps | **64.8 ps at TT, missed** (4 of 14,034 clock pins) | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over; 287.5 ps after routing | sign-off `electrical`, ECO stage |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +5.6 ps | sign-off `slack` |
+| hold at SS and FF | slack of 0 or more | +39.7 and +10.2 ps | sign-off `slack` |
+| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 35.1 ps; own script 32.1, 25.3, 22.7 ps | sign-off `clocks`, `make clock-skew` |
+| clock slew | at most 60 ps | 44.9 ps at TT (0 of 14,034 clock pins over) | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; 292.0 ps after routing | sign-off `electrical`, ECO stage |
 | RTL against the netlist | every output and register proven | pass; 117 of 43,420 compare points rest on 20,000 random cycles | sign-off `rtl` |
-| SLVT share | at most 32% of cells | 5.09% | `make slvt-share` |
+| SLVT share | at most 32% of cells | 5.08% | `make slvt-share` |
 | static IR drop | at most 3% per rail | 1.20% (8.4 mV) | sign-off `ir` |
 | power on the workload | | 43.2 mW at TT (estimate) | sign-off `power` |
-| standard-cell idle power | at most 15% of full load | 7.83% (1.01 mW against 12.92 mW) | `make idle-power` |
+| standard-cell idle power | at most 15% of full load | 7.84% (1.01 mW against 12.93 mW) | `make idle-power` |
 | DRC | no class of error beyond a stock block's | none beyond the stock blocks' rules | sign-off `drc` |
 | LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing` |
 | starting utilization | 54% | **55.7%, missed** (listed by the floorplan check) | floorplan's own count |
@@ -52,9 +49,9 @@ typical-only Liberty are estimates.
 | withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
 | scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift` |
 | no control output unknown after reset | four-state run | pass | `make x-check` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants`, commit 078ee31 |
-| coverage | 90% lines and branches | 99.2% lines, 97.9% branches | sign-off `coverage`, commit 078ee31 |
-| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 88,188 logic cells without fill, decap and tap from 63,650 synthesized cells, 65.8% of the core | `make slvt-share`, floorplan's own count |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.2% lines, 97.9% branches | sign-off `coverage` |
+| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 88,190 logic cells without fill, decap and tap from 63,650 synthesized cells, 65.8% of the core | `make slvt-share`, floorplan's own count |
 
 ## Status
 
@@ -64,8 +61,10 @@ model`, no error), the RTL, the testbench, which times every stream kind
 and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
-the clock network alone and check that they did, and the hand-off set.
-Open: sign-off of the current RTL (the clock slew above).
+the clock network alone and check that they did, the clock slew stage
+on the global route, sign-off of the current RTL (run 20) and its
+hand-off set (release 1.2). Open: the starting utilization (above) and
+the weak points below.
 
 The RTL changed three times after its freeze. Commit 187f4ab served the
 sign-off rtl check of run 12 (`runs/rtl_check.rst`). The final writes
@@ -76,58 +75,57 @@ at the ports: mgmt_in_ready is low from the first cycle of a management
 reset, an entry's age saturates at FFFFh for the timeout and COUNTER 11,
 and the pending table's events that lose in their cycle are counted. The
 bench cases that fail on the RTL of release 1.1 and pass on ecdc9a8 are
-listed in `runs/run19.rst`.
+listed in `runs/run19.rst`. Run 19, the first layout of ecdc9a8, missed
+clock slew at TT (64.8 ps on one leaf net whose buffer stood in the
+middle of a 47 um spread of sinks). The clock slew stage between global
+and detailed routing now splits such nets from 50 ps on the global
+route's parasitics at TT and stops the flow over 55 ps (physical plan,
+"Clock slew at TT"); run 20 read 44.9 ps at sign-off.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the hand-off of run 18 and the only release that is
-signed off (SIGNOFF PASS). It does not carry the port repairs of commit
-ecdc9a8. Its design and flow are those of commit 90b8b12. The run went
-through detailed routing in a clean checkout of commit cfbab21 with an
-empty build folder; its ECO stage then stopped in the router, and the
-run was resumed from the routed database at 90b8b12, whose ECO stage
-answers the one slew miss by a threshold swap (`runs/run18.rst`). `make
-handoff RUN=name` collects a set into `build/handoff/`: routed database
-(ODB, DEF), GDS, LEF, Liberty at SS, TT and FF, the logical and physical
-netlists, SPEF at each corner, the func and shift SDC, the pin order, the
-rebank note and the integration notes, with a manifest of sizes and
-SHA-256 sums. `make handoff-check` reads the views back. `signoff run
-signoff/foix_hce.toml --release` on run 18's build gave SIGNOFF PASS with
-the recorded figures compared (`runs/run18.rst`). Release 1.1 is commit
-6732f31; this checkout carries no tag for it.
+Release 1.2 is the hand-off of run 20 and is signed off (SIGNOFF PASS).
+It carries the port repairs of commit ecdc9a8. Its design and flow are
+those of commit 8f730a6, and the release is the commit that adds its
+entry to `doc/releases.rst` (tag `v1.2`). `make handoff RUN=name`
+collects a set into `build/handoff/`: routed database (ODB, DEF), GDS,
+LEF, Liberty at SS, TT and FF, the logical and physical netlists, SPEF at
+each corner, the func and shift SDC, the pin order, the rebank note and
+the integration notes, with a manifest of sizes and SHA-256 sums. `make
+handoff-check` reads the views back (`runs/handoff_readback.rst`).
+`signoff run signoff/foix_hce.toml --release` on run 20's build gave
+SIGNOFF PASS with the recorded figures compared (28 checks passed).
 
-Release 1.0 (run 16, design and flow of commit e5299b2) was not signed
-off; it is kept in `doc/releases.rst`.
+Release 1.1 (run 18, design and flow of commit 90b8b12) was signed off
+but predates the port repairs; release 1.0 (run 16) was not signed off.
+Both are kept in `doc/releases.rst`.
 
 Open and weak points:
 
-- Clock slew at TT is 64.8 ps on four sinks of one leaf net of run 19,
-  against 60 ps. The net's buffer stands in the middle of a net 47 um
-  tall, and the wire makes most of the slew. The tree step splits a leaf
-  net only when a sink lies more than 30 um from its buffer, nothing in
-  the flow reads clock slew at TT before sign-off, and the ECO stage
-  leaves the clock network alone by design, so no step could catch or
-  mend it. A threshold swap of the buffer gave 63.4 ps.
-  `flow/clock_slew.tcl`, outside the flow, splits such a net with a copy
-  of its buffer on the routed database; at commit 4856b93 on run 19's
-  database its whole-die routing stopped with DRT-1231 in its third pass
-  (physical plan, "Clock slew at TT"), so the miss stands.
-- No release or hand-off set was made of run 19.
+- The stages from synthesis to global route of run 20 were built in run
+  19's checkout of ecdc9a8 (same inputs, matching stamps); no run of
+  8f730a6 from an empty build folder was made.
+- The clock slew stage's 50 ps split point and 55 ps stop rest on one
+  comparison of global route and sign-off (run 19's leaf nets read 0.75
+  to 1.19 times their global-route slew at sign-off) and on run 20's
+  47.5 ps against 44.9 ps. `flow/clock_slew.tcl`, a split on the routed
+  database that the flow does not use, runs at commit 4856b93; there its
+  whole-die routing stopped with DRT-1231 on run 19's database.
 - The starting utilization is 55.7% against the specification's 54%. The
   outline is frozen by the die area goal, and the synthesis that keeps
   registers that power up undefined apart (needed by the rtl check) maps
   875 more flops than run 16's; the port repairs add 86 more. The
   floorplan check lists the miss and fails if it goes away unlisted.
 - The ECO stage's routing of changed nets on a cut-down copy of the die
-  stopped with a segmentation fault inside the router on run 18's
-  database, after routing, while writing pin access points. Its cause was
+  stopped with a segmentation fault inside the router on run 18's and
+  run 19's databases, after routing, while writing pin access points. Its cause was
   not traced; repairs that need routing are not usable until it is.
 - The SRAM clock pins hang through a buffer of their own below their
   gate and arrive about 170 ps after the registers that drive their write
   data at FF (run 18's tree step, placement estimates), which leaves most
   of the hold repair on the SRAM inputs.
-- Detailed routing took 1 h 50 min on 14 threads in run 19 with a first
-  pass of 28,759 markers; the first pass's cause (`runs/routing_time.rst`)
+- Detailed routing took 1 h 23 min on 14 threads in run 20 with a first
+  pass of 28,551 markers; the first pass's cause (`runs/routing_time.rst`)
   is not removed.
 - Register selects with wide fanout remain in the RTL: the pending
   table's event valid and S3's bank bit lead the worst paths after
@@ -137,7 +135,7 @@ Open and weak points:
   four open exchanges, one per way, so such a stream runs at four per
   device round trip. The specification exempts them from the throughput
   goals (specification, "Verification figures").
-- The design places 88,188 logic cells against the specification's
+- The design places 88,190 logic cells against the specification's
   estimate of 50,000 instances (physical plan, "Core size", gives the plan
   by unit).
 - One mutant survives the sign-off mutant run: the pending table's clock

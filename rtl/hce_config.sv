@@ -315,6 +315,14 @@ module hce_config
   // write and puts it on the read bus on a read. The access address then
   // drives only this decode, instead of fanning out to every field's load
   // enable and to the read mux.
+  //
+  // Reset clears the fields through their load path: it loads every field
+  // with zeroed data. Each field then has a plain load enable, which
+  // synthesis turns into a clock gate instead of a hold mux on every bit.
+  logic [31:0] load_data;
+
+  assign load_data = rst ? 32'd0 : access_wdata;
+
   logic [REGIONS-1:0][31:0] region_read;
   logic [AGENTS-1:0][31:0]  agent_read;
 
@@ -348,26 +356,20 @@ module hce_config
     end
 
     always_ff @(posedge gclk) begin
-      if (rst) begin
-        enable <= 1'b0;
-        base <= '0;
-        mask <= '0;
-      end else if (access_write) begin
-        if (select_base_low) begin
-          base[31:0] <= access_wdata;
-        end
-        if (select_base_high) begin
-          base[45:32] <= access_wdata[13:0];
-        end
-        if (select_mask_low) begin
-          mask[31:0] <= access_wdata;
-        end
-        if (select_mask_high) begin
-          mask[45:32] <= access_wdata[13:0];
-        end
-        if (select_enable) begin
-          enable <= access_wdata[0];
-        end
+      if (rst || (access_write && select_base_low)) begin
+        base[31:0] <= load_data;
+      end
+      if (rst || (access_write && select_base_high)) begin
+        base[45:32] <= load_data[13:0];
+      end
+      if (rst || (access_write && select_mask_low)) begin
+        mask[31:0] <= load_data;
+      end
+      if (rst || (access_write && select_mask_high)) begin
+        mask[45:32] <= load_data[13:0];
+      end
+      if (rst || (access_write && select_enable)) begin
+        enable <= load_data[0];
       end
     end
 
@@ -418,33 +420,24 @@ module hce_config
     end
 
     always_ff @(posedge gclk) begin
-      if (rst) begin
-        offset <= '0;
-        stride <= '0;
-        count <= '0;
-        mix <= '0;
-        seed <= '0;
-        region <= '0;
-      end else if (access_write) begin
-        if (select_offset_low) begin
-          offset[31:0] <= access_wdata;
-        end
-        if (select_offset_high) begin
-          offset[45:32] <= access_wdata[13:0];
-        end
-        if (select_stride) begin
-          stride <= access_wdata[15:0];
-        end
-        if (select_count) begin
-          count <= access_wdata[15:0];
-        end
-        if (select_mix) begin
-          mix <= access_wdata[11:0];
-        end
-        if (select_seed) begin
-          seed <= access_wdata[15:0];
-          region <= access_wdata[18:16];
-        end
+      if (rst || (access_write && select_offset_low)) begin
+        offset[31:0] <= load_data;
+      end
+      if (rst || (access_write && select_offset_high)) begin
+        offset[45:32] <= load_data[13:0];
+      end
+      if (rst || (access_write && select_stride)) begin
+        stride <= load_data[15:0];
+      end
+      if (rst || (access_write && select_count)) begin
+        count <= load_data[15:0];
+      end
+      if (rst || (access_write && select_mix)) begin
+        mix <= load_data[11:0];
+      end
+      if (rst || (access_write && select_seed)) begin
+        seed <= load_data[15:0];
+        region <= load_data[18:16];
       end
     end
 

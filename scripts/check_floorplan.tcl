@@ -10,26 +10,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 set failed_keys {}
-proc fail {message {key ""}} {
-  lappend ::failures [list $key $message]
+proc fail {message {key ""} {figure ""}} {
+  lappend ::failures [list $key $message $figure]
   if {$key ne ""} { lappend ::failed_keys $key }
 }
 
 # Listed misses: an item that fails against the specification and is
-# written down with its reason in scripts/floorplan_misses.txt ("key
-# reason" on each line) is reported as a listed miss and does not fail the
-# check. A listed item that no longer fails fails the check, so that its
-# line is removed.
+# written down with its figure and reason in scripts/floorplan_misses.txt
+# ("key figure% reason" on each line) is reported as a listed miss and does
+# not fail the check while it stays at or under that figure. A listed item
+# that grows past its figure, or no longer fails, fails the check.
 set listed {}
 set misses_file $::env(PROJECT_DIR)/scripts/floorplan_misses.txt
 if {[file exists $misses_file]} {
   set handle [open $misses_file]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
-    if {![regexp {^(\S+)\s+(.+)$} $line -> key reason]} {
+    if {![regexp {^(\S+)\s+([0-9]+(?:\.[0-9]+)?)%\s+(.+)$} $line -> key figure reason]} {
       error "check_floorplan: cannot parse '$line' in $misses_file"
     }
-    dict set listed $key $reason
+    dict set listed $key [list $figure $reason]
   }
   close $handle
 }
@@ -50,7 +50,8 @@ set start [odb::dbDoubleProperty_find $block start_utilization]
 if {$start eq "NULL"} {
   fail "the floorplan recorded no starting utilization"
 } elseif {abs([$start getValue] - 0.54) > 0.005} {
-  fail [format "the netlist fills the outline to %.1f%% at the start, not 54%%" [expr {100 * [$start getValue]}]] start_utilization
+  set start_percent [expr {100 * [$start getValue]}]
+  fail [format "the netlist fills the outline to %.2f%% at the start, not 54%%" $start_percent] start_utilization $start_percent
 }
 # Fill and decap cells of a routed database are left out of the
 # utilization, which counts logic, clock and repair cells and the macros.
@@ -315,14 +316,19 @@ puts [format "check_floorplan: core %.2f x %.2f um, start %.1f%%, placed %.1f%%,
   [llength [$block getBTerms]] [expr {$legal ? "legal placement" : "global placement, halos and fences not judged"}]]
 set counted {}
 foreach failure $failures {
-  lassign $failure key message
+  lassign $failure key message figure
   if {$key ne "" && [dict exists $listed $key]} {
-    puts "check_floorplan: MISS (listed, $key): $message; [dict get $listed $key]"
+    lassign [dict get $listed $key] listed_figure reason
+    if {$figure > $listed_figure} {
+      lappend counted "$message, over the $listed_figure% listed for $key"
+    } else {
+      puts "check_floorplan: MISS (listed, $key, at most $listed_figure%): $message; $reason"
+    }
   } else {
     lappend counted $message
   }
 }
-dict for {key reason} $listed {
+dict for {key entry} $listed {
   if {$key ni $failed_keys} {
     lappend counted "the listed miss $key no longer fails: remove its line from scripts/floorplan_misses.txt"
   }

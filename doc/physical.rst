@@ -944,3 +944,11 @@ port registers within 35.1 ps of core_clk's mean at SS, IR drop 1.20% at
 worst, no DRC marker outside the stock blocks' rules on the 64 windows
 that it checks. Figures that involve the SRAMs rest on their typical-only
 Liberty.
+
+Run 21 (:doc:`../runs/run21`) lays out the current RTL, commit 0227090,
+with the same flow from an empty build folder. It reached global route
+with no overflow and +12.4 ps of setup at SS, and the clock slew stage
+brought the worst register clock pin from 71.2 to 44.7 ps at TT.
+Detailed routing had run three passes on 14 threads (29,437, 5,921 and
+4,566 violations, in 41, 59 and 50 minutes) when this was written, and
+the run had not reached the ECO stage or sign-off.

@@ -286,10 +286,21 @@ without fill.
      - 88,190 (logic cells, counted as for run 17)
      - 13,212
      - 65.8%
+   * - 21
+     - commit 0227090 (register file's fields behind clock gates), empty build folder
+     - detailed routing, unfinished (third pass: 4,566 violations)
+     - +12.4 (global route)
+     - 0
+     - +15.9 (global route)
+     - none
+     - not finished
+     - 84,801 (cells legalized at global route)
+     - 13,092 (global route)
+     - 65% (global route, flow report)
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`run20`, :doc:`handoff_readback` (the hand-off views of runs 12, 16, 18 and 20 read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`run20`, :doc:`run21`, :doc:`handoff_readback` (the hand-off views of runs 12, 16, 18 and 20 read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density

@@ -10,21 +10,26 @@ SRAM. The block is built flat on ASAP7 for 800 MHz.
 
 ![Run 20, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run20_final_layout.png)
 
-The current RTL is signed off. Run 20, `make signoff` in a clean checkout
-of commit 8f730a6, gives SIGNOFF PASS from the machine's sign-off command
+The current RTL, commit 0227090, is not signed off yet. It differs from
+the signed-off RTL of release 1.2 only inside the register file, whose
+fields now load their reset through the write path and sit behind clock
+gates, so the netlist fills the frozen outline to 54.8% at the start
+instead of 55.7%. Its first layout, run 21 (`make signoff` in a clean
+checkout with an empty build folder), was still in detailed routing when
+this was written, so the current RTL has no sign-off run yet
+(`runs/run21.rst`).
+
+Release 1.2 is signed off: run 20, `make signoff` in a clean checkout of
+commit 8f730a6, gives SIGNOFF PASS from the machine's sign-off command
 on all 27 checks that apply, and every own script passes
-(`runs/run20.rst`). Release 1.2 is its hand-off set. The checkout's build
-folder held run 19's databases from synthesis to global route, whose
-stamps matched, so the run built everything from the clock slew stage on;
-run 19 built those stages from an empty build folder. One target of the
-specification is missed and listed by the project's floorplan check: the
-netlist fills the frozen outline to 55.7% at the start, against a starting
-utilization of 54%.
+(`runs/run20.rst`). One target of the specification is missed and listed
+by the project's floorplan check: the starting utilization of 54%.
 
 ## Targets and results
 
 All figures are from run 20, run on 23 December 2026 at commit 8f730a6
-(record in `runs/run20.rst`, sign-off figures in `runs/signoff.csv`).
+(record in `runs/run20.rst`, sign-off figures in `runs/signoff.csv`),
+except the starting utilization, which is run 21's at commit 0227090.
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | limit | measured | from |
@@ -44,7 +49,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | standard-cell idle power | at most 15% of full load | 7.84% (1.01 mW against 12.93 mW) | `make idle-power` |
 | DRC | no class of error beyond a stock block's | none beyond the stock blocks' rules | sign-off `drc` |
 | LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing` |
-| starting utilization | 54% | **55.7%, missed** (listed by the floorplan check) | floorplan's own count |
+| starting utilization | 54% | **54.8%, missed** (run 21; listed by the floorplan check, which allows it up to 55.5%) | floorplan's own count |
 | outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | sign-off `goals` |
 | withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
 | scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift` |
@@ -62,11 +67,12 @@ and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
 the clock network alone and check that they did, the clock slew stage
-on the global route, sign-off of the current RTL (run 20) and its
-hand-off set (release 1.2). Open: the starting utilization (above) and
-the weak points below.
+on the global route, sign-off of the RTL of commit ecdc9a8 (run 20) and
+its hand-off set (release 1.2). Open: the layout and sign-off of the
+current RTL (run 21), the starting utilization (above) and the weak
+points below.
 
-The RTL changed three times after its freeze. Commit 187f4ab served the
+The RTL changed four times after its freeze. Commit 187f4ab served the
 sign-off rtl check of run 12 (`runs/rtl_check.rst`). The final writes
 then answered the failing throughput figures, and with them the register
 file and egress lost the register-select fanout that made run 12's worst
@@ -80,7 +86,11 @@ clock slew at TT (64.8 ps on one leaf net whose buffer stood in the
 middle of a 47 um spread of sinks). The clock slew stage between global
 and detailed routing now splits such nets from 50 ps on the global
 route's parasitics at TT and stops the flow over 55 ps (physical plan,
-"Clock slew at TT"); run 20 read 44.9 ps at sign-off.
+"Clock slew at TT"); run 20 read 44.9 ps at sign-off. Commit 0227090
+lets the register file's fields load their reset through the write path,
+which puts their 1,172 bits behind clock gates instead of hold muxes and
+takes 265 um2 off the starting count (physical plan, "Core size"); what
+the ports see is unchanged.
 
 ## Release 1.2
 
@@ -103,19 +113,21 @@ Both are kept in `doc/releases.rst`.
 Open and weak points:
 
 - The stages from synthesis to global route of run 20 were built in run
-  19's checkout of ecdc9a8 (same inputs, matching stamps); no run of
-  8f730a6 from an empty build folder was made.
+  19's checkout of ecdc9a8 (same inputs, matching stamps). Run 21 builds
+  the flow of 8f730a6 from an empty build folder, on the RTL of commit
+  0227090; it was still in detailed routing when this was written.
 - The clock slew stage's 50 ps split point and 55 ps stop rest on one
   comparison of global route and sign-off (run 19's leaf nets read 0.75
   to 1.19 times their global-route slew at sign-off) and on run 20's
   47.5 ps against 44.9 ps. `flow/clock_slew.tcl`, a split on the routed
   database that the flow does not use, runs at commit 4856b93; there its
   whole-die routing stopped with DRT-1231 on run 19's database.
-- The starting utilization is 55.7% against the specification's 54%. The
+- The starting utilization is 54.8% against the specification's 54%. The
   outline is frozen by the die area goal, and the synthesis that keeps
   registers that power up undefined apart (needed by the rtl check) maps
   875 more flops than run 16's; the port repairs add 86 more. The
-  floorplan check lists the miss and fails if it goes away unlisted.
+  floorplan check lists the miss at 55.5% at most, and fails if it grows
+  past that figure or goes away unlisted.
 - The ECO stage's routing of changed nets on a cut-down copy of the die
   stopped with a segmentation fault inside the router on run 18's and
   run 19's databases, after routing, while writing pin access points. Its cause was

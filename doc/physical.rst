@@ -949,6 +949,6 @@ Run 21 (:doc:`../runs/run21`) lays out the current RTL, commit 0227090,
 with the same flow from an empty build folder. It reached global route
 with no overflow and +12.4 ps of setup at SS, and the clock slew stage
 brought the worst register clock pin from 71.2 to 44.7 ps at TT.
-Detailed routing had run three passes on 14 threads (29,437, 5,921 and
-4,566 violations, in 41, 59 and 50 minutes) when this was written, and
-the run had not reached the ECO stage or sign-off.
+Detailed routing ended with no violation after 3 h 45 min on 14 threads,
+against run 20's 1 h 23 min, and the run had not reached the ECO stage or
+sign-off when this was written.

@@ -7,8 +7,9 @@ first layout of the register file whose fields load their reset through
 the write path. The flow is that of run 20 (commit 8f730a6).
 
 The run had not finished when this record was written (23 December,
-20:55): detailed routing was in its fourth pass, and the ECO stage, the
-final database, the sign-off command and the own scripts had not run.
+22:00): detailed routing had ended with no violation, and the ECO stage,
+the final database, the sign-off command and the own scripts were still
+to run.
 The current RTL therefore has no sign-off run yet, and release 1.2
 (run 20) stays the last signed-off set.
 
@@ -101,21 +102,25 @@ Global routing ended with no overflow at 19,071 um2 of design area
 split five leaf nets, three of them agent transaction registers as in run
 19.
 
-Detailed routing started at 18:01 on 14 threads. Its first three passes
-ended at 29,437, 5,921 and 4,566 violations, in 41, 59 and 50 minutes
-(the router's own elapsed times), against 28,551, 5,541 and 4,027 in run
-20, whose whole route of nine passes took 1 h 23 min. The markers are
-close to run 20's, but each pass took far longer, with about 13 of the
-14 threads busy throughout and up to 36 GB in use; the cause was not
-traced.
+Detailed routing on 14 threads took 3 h 45 min (the router's own
+elapsed time), from 18:01 to 21:54, in eight passes::
+
+  29437 5921 4566 152 16 2 2 0
+
+against 28,551, 5,541 and 4,027 in the first three passes of run 20,
+whose whole route took 1 h 23 min. The markers are close to run 20's,
+but the first three passes took 41, 59 and 50 minutes, with about 13 of
+the 14 threads busy throughout and up to 36 GB in use. The router had
+the machine to itself until 20:55, when a CI run started beside it. The
+cause of the slower passes was not traced.
 
 What this run does not show
 ---------------------------
 
 - The starting utilization is 54.82% against 54%, a listed miss held to
   55.5% by the floorplan check.
-- Detailed routing to its end, the ECO stage, extraction, GDS, the
-  sign-off command and the own scripts on the final database: not
-  reached when this record was written. Timing, clock skew, idle power and
-  every other figure of the new register file after routing are therefore
-  not known; the figures above are from the global route.
+- The ECO stage, extraction, GDS, the sign-off command and the own
+  scripts on the final database: not reached when this record was
+  written. Timing, clock skew, idle power and every other figure of the
+  new register file after routing are therefore not known; the timing
+  figures above are from the global route.

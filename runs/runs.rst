@@ -288,12 +288,12 @@ without fill.
      - 65.8%
    * - 21
      - commit 0227090 (register file's fields behind clock gates), empty build folder
-     - detailed routing, unfinished (third pass: 4,566 violations)
+     - detailed routing (0 violations); ECO and sign-off not reached when recorded
      - +12.4 (global route)
      - 0
      - +15.9 (global route)
      - none
-     - not finished
+     - router: 0 violations
      - 84,801 (cells legalized at global route)
      - 13,092 (global route)
      - 65% (global route, flow report)

@@ -15,9 +15,9 @@ the signed-off RTL of release 1.2 only inside the register file, whose
 fields now load their reset through the write path and sit behind clock
 gates, so the netlist fills the frozen outline to 54.8% at the start
 instead of 55.7%. Its first layout, run 21 (`make signoff` in a clean
-checkout with an empty build folder), was still in detailed routing when
-this was written, so the current RTL has no sign-off run yet
-(`runs/run21.rst`).
+checkout with an empty build folder), had finished detailed routing with
+no violation but not yet reached sign-off when this was written, so the
+current RTL has no sign-off result yet (`runs/run21.rst`).
 
 Release 1.2 is signed off: run 20, `make signoff` in a clean checkout of
 commit 8f730a6, gives SIGNOFF PASS from the machine's sign-off command
@@ -115,7 +115,7 @@ Open and weak points:
 - The stages from synthesis to global route of run 20 were built in run
   19's checkout of ecdc9a8 (same inputs, matching stamps). Run 21 builds
   the flow of 8f730a6 from an empty build folder, on the RTL of commit
-  0227090; it was still in detailed routing when this was written.
+  0227090; it had not reached sign-off when this was written.
 - The clock slew stage's 50 ps split point and 55 ps stop rest on one
   comparison of global route and sign-off (run 19's leaf nets read 0.75
   to 1.19 times their global-route slew at sign-off) and on run 20's

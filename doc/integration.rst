@@ -6,13 +6,14 @@ carries two copies, one per x16 test port. Link ingress enters on the west
 edge, link egress leaves on the north edge, management, clocks and resets
 sit on the south edge, and the test ports on the east edge. This note
 gives the chip team what it needs to place, connect, time, power and test
-the copies. The hand-off of release 1.1 is run 18 (:doc:`releases`).
+the copies. The hand-off of release 1.3 is run 21 (:doc:`releases`).
 Several layout figures below still come from run 12 (the RTL of commit
-187f4ab), and each is marked with its run. Run 18's own figures are in
-its record and in the release note: IR drop 1.21% (8.4 mV), workload power
-43.4 mW at TT, and core_clk's mean arrival at the registers 573.9 ps (SS),
-416.0 ps (TT) and 328.4 ps (FF), with mgmt_clk's at 157.6, 113.1 and
-88.7 ps (``make clock-skew`` on the final database and its extraction).
+187f4ab), and each is marked with its run. Run 21's own figures are in
+its record and in the release note: IR drop 2.01% (14.1 mV), workload
+power 43.2 mW at TT, hold at FF +5.5 ps inside the block, and core_clk's
+mean arrival at the registers 535.6 ps (SS), 386.8 ps (TT) and 304.4 ps
+(FF), with mgmt_clk's at 164.1, 117.5 and 91.4 ps (``make clock-skew`` on
+the final database and its extraction).
 
 Outline and placement
 ---------------------

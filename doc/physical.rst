@@ -931,24 +931,17 @@ and the eight chains.
 Status
 ------
 
-Run 20 (:doc:`../runs/run20`) is the RTL of commit ecdc9a8 on this
-floorplan with the flow of commit 8f730a6, built by ``make signoff``; its
-stages up to global route are run 19's, whose stamps matched. The clock
-slew stage split two leaf nets, detailed routing ended with no violation
-in 1 h 23 min on 14 threads, at 88,190 logic cells and 65.8%
-utilization, and the ECO stage met the routed setup miss (-33.8 ps at SS)
-by 90 SLVT swaps in place, with the clock network unchanged. The sign-off
-command gives SIGNOFF PASS on the final database and GDS: setup +5.6 ps
-at SS, hold +39.7 ps at SS and +10.2 ps at FF, clock slew 44.9 ps at TT,
-port registers within 35.1 ps of core_clk's mean at SS, IR drop 1.20% at
-worst, no DRC marker outside the stock blocks' rules on the 64 windows
-that it checks. Figures that involve the SRAMs rest on their typical-only
-Liberty.
-
-Run 21 (:doc:`../runs/run21`) lays out the current RTL, commit 0227090,
-with the same flow from an empty build folder. It reached global route
-with no overflow and +12.4 ps of setup at SS, and the clock slew stage
-brought the worst register clock pin from 71.2 to 44.7 ps at TT.
-Detailed routing ended with no violation after 3 h 45 min on 14 threads,
-against run 20's 1 h 23 min, and the run had not reached the ECO stage or
-sign-off when this was written.
+Run 21 (:doc:`../runs/run21`) is the current RTL, commit 0227090, on
+this floorplan with the flow of commit 8f730a6, built by ``make signoff``
+from an empty build folder. Global route ended with no overflow and
++12.4 ps of setup at SS, and the clock slew stage brought the worst
+register clock pin from 71.2 to 44.7 ps at TT. Detailed routing ended
+with no violation in 3 h 45 min on 14 threads, at 86,184 logic cells and
+65.0% utilization, and the ECO stage met the routed setup miss (-57.6 ps
+at SS) by 92 SLVT swaps in place, with the clock network unchanged. The
+sign-off command gives SIGNOFF PASS on the final database and GDS: setup
++3.6 ps at SS, hold +33.0 ps at SS and +5.5 ps at FF, clock slew 43.5 ps
+at TT, port registers within 25.3 ps of core_clk's mean at SS, IR drop
+2.01% at worst, no DRC marker outside the stock blocks' rules on the 64
+windows that it checks. Figures that involve the SRAMs rest on their
+typical-only Liberty.

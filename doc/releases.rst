@@ -1,6 +1,65 @@
 Releases
 ========
 
+1.3
+---
+
+Release 1.3 is the hand-off of run 21 and is signed off: the sign-off
+command gave SIGNOFF PASS on all 27 checks that apply (seven not
+applicable, with their reasons). It carries the port repairs of commit
+ecdc9a8 and the register file of commit 0227090, whose fields load their
+reset through the write path and sit behind clock gates, which takes the
+starting utilization from 55.7% to 54.8%; nothing at the ports changed.
+The design and flow are those of commit 0227090, and the release is the
+commit that adds this entry (tag ``v1.3``). The run was ``make signoff``
+in a clean checkout of 0227090 with an empty build folder on 23 December
+2026; it was stopped once during extraction of the routed database and
+started again in the same checkout, which ran extraction and every later
+stage again (:doc:`../runs/run21`). The set was collected by ``make
+handoff RUN=run21`` and read back (:doc:`../runs/handoff_readback`).
+``signoff run signoff/foix_hce.toml --release`` on the same build gave
+SIGNOFF PASS (28 checks passed, the 22 recorded figures among them), and
+``signoff lock`` in the working checkout passed.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, hold at FF
+     - +3.6 ps, +5.5 ps
+   * - port skew, clock slew at TT
+     - 25.3 ps (62.5 allowed), 43.5 ps (60 allowed)
+   * - lookup, alternating, worst stream
+     - 4, 1,000 and 2,000 cycles
+   * - logic cells placed, utilization
+     - 86,184, 65.0%
+   * - die
+     - 152.28 x 197.64 um (30,097 um2)
+   * - IR drop, workload power at TT
+     - 2.01%, 43.2 mW (estimate)
+   * - SLVT share, idle power
+     - 5.30%, 8.25% of full load
+   * - coverage, mutants
+     - 99.2% lines, 97.8% branches; 29 of 30 and 20 of 20 caught
+   * - DRC, LVS, routing
+     - clean
+
+Open items:
+
+- The starting utilization is 54.8% against the specification's 54%, in
+  the frozen outline; the floorplan check lists it as a miss and holds it
+  to 55.5% at most.
+- Hold at FF is +5.5 ps inside the block alone; the block was not timed
+  flat inside a top.
+- The IR drop rose from 1.20% to 2.01% at one clock delay buffer, within
+  the 3% limit; the cause was not traced.
+- Detailed routing took 3 h 45 min, against 1 h 23 min in run 20; the
+  cause was not traced.
+- The ECO stage's routing of changed nets stopped in the router on run
+  18's and run 19's databases, so repairs that need routing are not
+  usable; run 21 needed none.
+
 1.2
 ---
 

@@ -277,6 +277,42 @@ at TT and FF reads 4.3 and 6.2 ps worse here, for a cause not traced
 outputs is the model's clock insertion in its arcs, as on run 16 above;
 it was not broken down again for run 20.
 
+Release 1.3 (run 21)
+--------------------
+
+``make handoff RUN=run21`` collected the set from run 21's final database
+after ``make signoff``, in the same checkout (commit 0227090), and read
+it back (5 min 1 s, beside the release run of the sign-off command). The
+manifest ties it to the sign-off::
+
+  commit of make handoff: 0227090e10819ec82b13c6577aec51df2df894e2 with 1 changed files
+  RTL commit of the database: 0227090e10819ec82b13c6577aec51df2df894e2
+  RTL of this checkout matches the synthesis stamp of the database: yes
+  sign-off: PASS on this database and GDS (signoff 1.6d)
+
+The one changed file is ``runs/signoff.csv``, which the sign-off run
+rewrote with its figures. The abstract, Liberty and SDC read back as on
+run 20, and the SPEF with the netlist gives::
+
+  readback: LEF macro foix_hce 152.280 x 197.640 um, class BLOCK
+  readback: 1410 signal pins alike in LEF, Liberty and netlist; supplies VDD VSS
+  readback: top at SS, link out: 622 endpoints, worst setup slack -171.0 ps at d2h_req_ready
+  readback: 640 drivers without parasitics, 0 of them with a load
+  readback: slow, setup worst slack 3.6 ps, total 0.0 ps
+  readback: slow, hold worst slack 33.0 ps, total 0.0 ps
+  readback: typical, setup worst slack 283.6 ps, total 0.0 ps
+  readback: typical, hold worst slack 18.6 ps, total 0.0 ps
+  readback: fast, setup worst slack 404.5 ps, total 0.0 ps
+  readback: fast, hold worst slack 5.5 ps, total 0.0 ps
+
+Sign-off read +3.6, +283.6 and +399.1 ps of setup and +33.0, +18.6 and
++5.5 ps of hold at SS, TT and FF. Hold at every corner and setup at SS
+and TT repeat it; setup at FF reads 5.4 ps better here, at h2d_req_ready,
+for a cause not traced (on run 20 setup at TT and FF read 4.3 and 6.2 ps
+worse). The top's -171.0 ps on the link outputs is the model's clock
+insertion in its arcs, as on run 16 above; it was not broken down again
+for run 21.
+
 Not checked
 -----------
 

@@ -4,14 +4,18 @@ Run 21: the register file's fields behind clock gates, from an empty build folde
 Run 21 is ``make signoff`` in a clean checkout of commit 0227090 with an
 empty build folder, started on 23 December 2026 at 16:37. It is the
 first layout of the register file whose fields load their reset through
-the write path. The flow is that of run 20 (commit 8f730a6).
+the write path, and the first run of the flow of commit 8f730a6 from an
+empty build folder. The sign-off command gives SIGNOFF PASS on all 27
+checks that apply, every own script passes, and the run is released as
+1.3.
 
-The run had not finished when this record was written (23 December,
-22:00): detailed routing had ended with no violation, and the ECO stage,
-the final database, the sign-off command and the own scripts were still
-to run.
-The current RTL therefore has no sign-off run yet, and release 1.2
-(run 20) stays the last signed-off set.
+The run was stopped once, at 21:56, while the extraction of the routed
+database was writing its parasitics; detailed routing had ended and saved
+its database at 21:54. The partly written parasitics were deleted, and
+``make signoff`` was started again in the same checkout at 22:56. The
+stamps of every stage up to detailed routing matched, so extraction and
+every later stage ran again and nothing earlier was rebuilt. The second
+start took 1 h 31 min to the end of the own scripts.
 
 Cause and fix
 -------------
@@ -114,13 +118,132 @@ the 14 threads busy throughout and up to 36 GB in use. The router had
 the machine to itself until 20:55, when a CI run started beside it. The
 cause of the slower passes was not traced.
 
+ECO stage and final database
+----------------------------
+
+From ``5_3_eco_summary.txt`` and ``5_4_eco_view_summary.txt``::
+
+  routed: setup -57.6 ps, hold slow 33.0 ps, hold fast 5.5 ps, worst slew 302.5 ps
+  routed: 0 slew and 0 capacitance limits missed
+  setup threshold pass 1, 92 cells to SLVT: setup 3.6 ps, hold slow 33.0 ps, hold fast 5.5 ps, worst slew 302.5 ps
+  met by 92 threshold swaps in place; the routing is unchanged
+  clock network: 0 clock cells and 0 clock nets changed
+  after the ECO stage: setup 3.6 ps, hold 33.0 ps at SS
+  0 threshold swaps; clock network: 0 clock cells and 0 clock nets changed
+
+Setup after routing (-57.6 ps at SS) was 70 ps worse than at global
+route (+12.4 ps); run 20 went from +7.0 to -33.8 ps on the same step. The
+ECO stage met it by 92 SLVT swaps in place, against 90 in run 20, and
+needed no routing. The ECO, sign-off view, final and GDS stages took
+6 min from the end of extraction (22:58 to 23:04).
+
+Sign-off
+--------
+
+The sign-off command on the final database and GDS (``build/signoff/
+foix_hce.log``, 10 jobs, 52 min beside the views and own scripts)::
+
+  PASS  slack        33 of 33 items passed, 480 s
+  PASS  clocks       10 of 10 items passed, 2713 s
+  PASS  drc          3 of 3 items passed, 2556 s
+  PASS  ir           2 of 2 items passed, 3146 s
+  SIGNOFF PASS foix_hce: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, run 20 against run 21
+   :header-rows: 1
+
+   * - figure
+     - run 20
+     - run 21
+   * - setup at SS, TT, FF (func)
+     - +5.6, +254.7, +380.1 ps
+     - +3.6, +283.6, +399.1 ps
+   * - hold at SS, TT, FF (func)
+     - +39.7, +23.6, +10.2 ps
+     - +33.0, +18.6, +5.5 ps
+   * - clock slew at TT
+     - 44.9 ps
+     - 43.5 ps (u_pending.addr[1675]), 0 of 14,034 pins over
+   * - core_clk port registers from the mean, SS
+     - 35.1 ps
+     - 25.3 ps (u_arbiter.credit[6])
+   * - data slew at SS, worst
+     - 292.0 ps
+     - 302.5 ps, 0 pins over 320 ps
+   * - IR drop, worst rail
+     - 1.20% (8.4 mV)
+     - 2.01% (14.1 mV, VSS, at delaybuf_138_core_clk)
+   * - workload power at TT
+     - 43.2 mW
+     - 43.2 mW
+   * - standard-cell area, utilization
+     - 13,212 um2, 65.8%
+     - 12,969 um2, 65.0%
+   * - logic cells placed (``make slvt-share``)
+     - 88,190
+     - 86,184
+   * - wire length
+     - 820,552 um
+     - 810,850 um
+   * - synthesized cells (sign-off count)
+     - 63,650
+     - 61,411
+
+The sign-off command counts 61,411 synthesized cells, nine fewer than
+``synth_stat.txt`` (61,420), as in run 20 (63,650 against 63,659); the
+difference was not traced. The IR drop rose from 1.20% to
+2.01%, within the 3% limit; the worst point of both rails lies at one
+clock delay buffer, and the cause of the rise was not traced. Hold at FF
+is +5.5 ps, 4.7 ps less than run 20's.
+
+The release run of the sign-off command on the same build (``signoff run
+signoff/foix_hce.toml --release``, 10 jobs, 39 min beside the hand-off
+read-back) compared the 22 figures that the first run wrote to
+``runs/signoff.csv``::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS foix_hce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The hand-off set was collected and read back (:doc:`handoff_readback`,
+"Release 1.3 (run 21)"), and the layout picture
+``run21_final_layout.png`` was drawn from the final database by ``make
+picture``.
+
+Own scripts
+-----------
+
+All passed on the final database (``run_signoff.sh``)::
+
+  scan_shift: PASS, 8 chains
+  X CHECK PASS
+  check_no_withdrawn: build/flow/results/6_final.v is clean
+  check_floorplan: MISS (listed, start_utilization, at most 55.5%): the netlist fills the outline to 54.82% at the start, not 54%; ...
+  check_floorplan: build/flow/results/6_final.odb meets the floorplan and scan targets
+  FIGURE slvt_share_pct 5.30
+  slvt_share: PASS, 5.30% of logic cells are SLVT, within 32%
+  clock_skew SS: 1538 core_clk port registers (...) lie -20.9 to +22.0 ps from the mean of 535.6 ps
+  clock_skew TT: 1538 core_clk port registers (...) lie -16.7 to +15.6 ps from the mean of 386.8 ps
+  clock_skew FF: 1538 core_clk port registers (...) lie -15.4 to +12.9 ps from the mean of 304.4 ps
+  clock_skew: PASS at SS, TT and FF
+  FIGURE idle_power_pct 8.25
+  idle_power: standard cells 1.0784 mW idle against 13.0679 mW at full load
+  idle_power: PASS, idle power is 8.25% of full load, within 15%
+
+The mean core_clk arrival at the registers is 535.6 ps at SS, 386.8 ps at
+TT and 304.4 ps at FF, and mgmt_clk's 164.1, 117.5 and 91.4 ps (the same
+script).
+
 What this run does not show
 ---------------------------
 
 - The starting utilization is 54.82% against 54%, a listed miss held to
   55.5% by the floorplan check.
-- The ECO stage, extraction, GDS, the sign-off command and the own
-  scripts on the final database: not reached when this record was
-  written. Timing, clock skew, idle power and every other figure of the
-  new register file after routing are therefore not known; the timing
-  figures above are from the global route.
+- Detailed routing took 3 h 45 min against run 20's 1 h 23 min, with
+  first-pass markers close to run 20's; the cause was not traced.
+- The IR drop rose from 1.20% to 2.01% at one clock delay buffer; the
+  cause was not traced.
+- Hold at FF is +5.5 ps. The block was not timed flat inside a top, where
+  hold inside a block can read a few ps worse than the block alone.
+- The run was stopped once during extraction and started again in the
+  same checkout; the stages before extraction ran once, from the empty
+  build folder.

@@ -287,24 +287,24 @@ without fill.
      - 13,212
      - 65.8%
    * - 21
-     - commit 0227090 (register file's fields behind clock gates), empty build folder
-     - detailed routing (0 violations); ECO and sign-off not reached when recorded
-     - +12.4 (global route)
+     - commit 0227090 (register file's fields behind clock gates), flow of run 20, empty build folder; started again once at extraction
+     - sign-off: PASS
+     - +3.6
      - 0
-     - +15.9 (global route)
+     - +5.5
      - none
-     - router: 0 violations
-     - 84,801 (cells legalized at global route)
-     - 13,092 (global route)
-     - 65% (global route, flow report)
+     - clean
+     - 86,184 (logic cells, counted as for run 17)
+     - 12,969
+     - 65.0%
 
 Records: :doc:`placement_trials` (runs 1 to 5), :doc:`run6`, :doc:`run7`,
 :doc:`run8`, :doc:`run9`, :doc:`rtl_check`, :doc:`run10`, :doc:`run11`,
-:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`run20`, :doc:`run21`, :doc:`handoff_readback` (the hand-off views of runs 12, 16, 18 and 20 read
+:doc:`run12`, :doc:`run13`, :doc:`run14`, :doc:`run16`, :doc:`run17`, :doc:`run18`, :doc:`run19`, :doc:`run20`, :doc:`run21`, :doc:`handoff_readback` (the hand-off views of runs 12, 16, 18, 20 and 21 read
 back) and :doc:`fanout_placement` (the three placements after run 12).
 The layout pictures are ``run6_layout.png``, ``run9_layout.png`` (global
 route) and ``run9_final_layout.png`` (final database), all cell density
 maps, and ``run12_final_layout.png``, run 12's final database with the
 cells coloured by unit, and ``run16_final_layout.png``,
-``run18_final_layout.png`` and ``run19_final_layout.png`` in the same style. ``run9_timing.txt`` and ``run12_timing.txt`` hold
+``run18_final_layout.png``, ``run19_final_layout.png``, ``run20_final_layout.png`` and ``run21_final_layout.png`` in the same style. ``run9_timing.txt`` and ``run12_timing.txt`` hold
 the worst setup and hold paths.

@@ -8,28 +8,19 @@ payload is checked against a 2,048-line shadow directory. The directory sits
 in eight 256x64 SRAMs (one per way and bank) and the event log in one 128x64
 SRAM. The block is built flat on ASAP7 for 800 MHz.
 
-![Run 20, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run20_final_layout.png)
+![Run 21, final database: the eight 256x64 directory SRAMs by bank and way, the event log SRAM in the south-west corner, pins, and the standard cells coloured by the unit whose logic each cell feeds](runs/run21_final_layout.png)
 
-The current RTL, commit 0227090, is not signed off yet. It differs from
-the signed-off RTL of release 1.2 only inside the register file, whose
-fields now load their reset through the write path and sit behind clock
-gates, so the netlist fills the frozen outline to 54.8% at the start
-instead of 55.7%. Its first layout, run 21 (`make signoff` in a clean
-checkout with an empty build folder), had finished detailed routing with
-no violation but not yet reached sign-off when this was written, so the
-current RTL has no sign-off result yet (`runs/run21.rst`).
-
-Release 1.2 is signed off: run 20, `make signoff` in a clean checkout of
-commit 8f730a6, gives SIGNOFF PASS from the machine's sign-off command
-on all 27 checks that apply, and every own script passes
-(`runs/run20.rst`). One target of the specification is missed and listed
-by the project's floorplan check: the starting utilization of 54%.
+Release 1.3 is signed off: run 21, `make signoff` in a clean checkout of
+commit 0227090 with an empty build folder, gives SIGNOFF PASS from the
+machine's sign-off command on all 27 checks that apply, and every own
+script passes (`runs/run21.rst`). One target of the specification is
+missed and listed by the project's floorplan check: the starting
+utilization of 54%.
 
 ## Targets and results
 
-All figures are from run 20, run on 23 December 2026 at commit 8f730a6
-(record in `runs/run20.rst`, sign-off figures in `runs/signoff.csv`),
-except the starting utilization, which is run 21's at commit 0227090.
+All figures are from run 21, run on 23 December 2026 at commit 0227090
+(record in `runs/run21.rst`, sign-off figures in `runs/signoff.csv`).
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | limit | measured | from |
@@ -37,26 +28,26 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | lookup latency | at most 4 cycles | 4 | sign-off `bench`, `test=workload` |
 | 1,000 bank-alternating transactions, worst stream kind | at most 1,000 cycles | 1,000 | sign-off `bench`, `test=workload` |
 | 1,000 transactions in one bank, worst stream kind | at most 2,000 cycles | 2,000 | sign-off `bench`, `test=workload` |
-| core_clk setup at SS, 800 MHz | slack of 0 or more | +5.6 ps | sign-off `slack` |
-| hold at SS and FF | slack of 0 or more | +39.7 and +10.2 ps | sign-off `slack` |
-| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 35.1 ps; own script 32.1, 25.3, 22.7 ps | sign-off `clocks`, `make clock-skew` |
-| clock slew | at most 60 ps | 44.9 ps at TT (0 of 14,034 clock pins over) | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over; 292.0 ps after routing | sign-off `electrical`, ECO stage |
+| core_clk setup at SS, 800 MHz | slack of 0 or more | +3.6 ps | sign-off `slack` |
+| hold at SS and FF | slack of 0 or more | +33.0 and +5.5 ps | sign-off `slack` |
+| port registers within 62.5 ps of core_clk's mean arrival | SS, TT, FF | 25.3 ps; own script 22.0, 16.7, 15.4 ps | sign-off `clocks`, `make clock-skew` |
+| clock slew | at most 60 ps | 43.5 ps at TT (0 of 14,034 clock pins over) | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; 302.5 ps after routing | sign-off `electrical`, ECO stage |
 | RTL against the netlist | every output and register proven | pass; 117 of 43,420 compare points rest on 20,000 random cycles | sign-off `rtl` |
-| SLVT share | at most 32% of cells | 5.08% | `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.20% (8.4 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 5.30% | `make slvt-share` |
+| static IR drop | at most 3% per rail | 2.01% (14.1 mV) | sign-off `ir` |
 | power on the workload | | 43.2 mW at TT (estimate) | sign-off `power` |
-| standard-cell idle power | at most 15% of full load | 7.84% (1.01 mW against 12.93 mW) | `make idle-power` |
+| standard-cell idle power | at most 15% of full load | 8.25% (1.08 mW against 13.07 mW) | `make idle-power` |
 | DRC | no class of error beyond a stock block's | none beyond the stock blocks' rules | sign-off `drc` |
 | LVS, routing | clean | no open or short, 0 router violations | sign-off `lvs`, `routing` |
-| starting utilization | 54% | **54.8%, missed** (run 21; listed by the floorplan check, which allows it up to 55.5%) | floorplan's own count |
+| starting utilization | 54% | **54.8%, missed** (listed by the floorplan check, which allows it up to 55.5%) | floorplan's own count |
 | outline | 1.3:1, taller than wide; die area at most 30,097 um2 | 150.12 x 195.48 um core, 152.28 x 197.64 um die (30,097 um2) | sign-off `goals` |
 | withdrawn 256x256 SRAM | no instance | none in any netlist | `make check-withdrawn` |
 | scan chains | eight, shifted through | 8 chains, every bit matched | `make scan-shift` |
 | no control output unknown after reset | four-state run | pass | `make x-check` |
 | mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.2% lines, 97.9% branches | sign-off `coverage` |
-| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 88,190 logic cells without fill, decap and tap from 63,650 synthesized cells, 65.8% of the core | `make slvt-share`, floorplan's own count |
+| coverage | 90% lines and branches | 99.2% lines, 97.8% branches | sign-off `coverage` |
+| placed instances | about 50,000 (the specification's estimate); planned about 76,000 from 62,555 synthesized cells (physical plan, "Core size") | 86,184 logic cells without fill, decap and tap from 61,411 synthesized cells, 65.0% of the core | `make slvt-share`, floorplan's own count |
 
 ## Status
 
@@ -67,10 +58,9 @@ and checks the specification's rates, coverage and mutants above the
 bars (both in CI), constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with eight scan chains, the ECO stages, which leave
 the clock network alone and check that they did, the clock slew stage
-on the global route, sign-off of the RTL of commit ecdc9a8 (run 20) and
-its hand-off set (release 1.2). Open: the layout and sign-off of the
-current RTL (run 21), the starting utilization (above) and the weak
-points below.
+on the global route, sign-off of the current RTL, commit 0227090 (run
+21), and its hand-off set (release 1.3). Open: the starting utilization
+(above) and the weak points below.
 
 The RTL changed four times after its freeze. Commit 187f4ab served the
 sign-off rtl check of run 12 (`runs/rtl_check.rst`). The final writes
@@ -86,40 +76,47 @@ clock slew at TT (64.8 ps on one leaf net whose buffer stood in the
 middle of a 47 um spread of sinks). The clock slew stage between global
 and detailed routing now splits such nets from 50 ps on the global
 route's parasitics at TT and stops the flow over 55 ps (physical plan,
-"Clock slew at TT"); run 20 read 44.9 ps at sign-off. Commit 0227090
+"Clock slew at TT"); run 21 read 43.5 ps at sign-off. Commit 0227090
 lets the register file's fields load their reset through the write path,
 which puts their 1,172 bits behind clock gates instead of hold muxes and
 takes 265 um2 off the starting count (physical plan, "Core size"); what
 the ports see is unchanged.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the hand-off of run 20 and is signed off (SIGNOFF PASS).
-It carries the port repairs of commit ecdc9a8. Its design and flow are
-those of commit 8f730a6, and the release is the commit that adds its
-entry to `doc/releases.rst` (tag `v1.2`). `make handoff RUN=name`
+Release 1.3 is the hand-off of run 21 and is signed off (SIGNOFF PASS).
+It carries the port repairs of commit ecdc9a8 and the register file's
+fields behind clock gates of commit 0227090. Its design and flow are
+those of commit 0227090, and the release is the commit that adds its
+entry to `doc/releases.rst` (tag `v1.3`). `make handoff RUN=name`
 collects a set into `build/handoff/`: routed database (ODB, DEF), GDS,
 LEF, Liberty at SS, TT and FF, the logical and physical netlists, SPEF at
 each corner, the func and shift SDC, the pin order, the rebank note and
 the integration notes, with a manifest of sizes and SHA-256 sums. `make
 handoff-check` reads the views back (`runs/handoff_readback.rst`).
-`signoff run signoff/foix_hce.toml --release` on run 20's build gave
-SIGNOFF PASS with the recorded figures compared (28 checks passed).
+`signoff run signoff/foix_hce.toml --release` on run 21's build gave
+SIGNOFF PASS with the recorded figures compared (28 checks passed, the
+22 recorded figures among them).
 
-Release 1.1 (run 18, design and flow of commit 90b8b12) was signed off
-but predates the port repairs; release 1.0 (run 16) was not signed off.
-Both are kept in `doc/releases.rst`.
+Release 1.2 (run 20, design and flow of commit 8f730a6) was signed off
+but predates the register file's clock gates; release 1.1 (run 18) was
+signed off but predates the port repairs; release 1.0 (run 16) was not
+signed off. All are kept in `doc/releases.rst`.
 
 Open and weak points:
 
-- The stages from synthesis to global route of run 20 were built in run
-  19's checkout of ecdc9a8 (same inputs, matching stamps). Run 21 builds
-  the flow of 8f730a6 from an empty build folder, on the RTL of commit
-  0227090; it had not reached sign-off when this was written.
+- Run 21 was stopped once while extraction wrote the routed database's
+  parasitics, and `make signoff` was started again in the same checkout;
+  extraction and every later stage ran again, and the stages before it
+  ran once, from the empty build folder.
+- Hold at FF is +5.5 ps inside the block alone. The block was not timed
+  flat inside a top, where hold can read a few ps worse.
+- The IR drop rose from 1.20% (run 20) to 2.01% (run 21), at one clock
+  delay buffer; it is within the 3% limit, and the cause was not traced.
 - The clock slew stage's 50 ps split point and 55 ps stop rest on one
   comparison of global route and sign-off (run 19's leaf nets read 0.75
-  to 1.19 times their global-route slew at sign-off) and on run 20's
-  47.5 ps against 44.9 ps. `flow/clock_slew.tcl`, a split on the routed
+  to 1.19 times their global-route slew at sign-off), on run 20's
+  47.5 ps against 44.9 ps and on run 21's 44.7 ps against 43.5 ps. `flow/clock_slew.tcl`, a split on the routed
   database that the flow does not use, runs at commit 4856b93; there its
   whole-die routing stopped with DRT-1231 on run 19's database.
 - The starting utilization is 54.8% against the specification's 54%. The
@@ -136,9 +133,10 @@ Open and weak points:
   gate and arrive about 170 ps after the registers that drive their write
   data at FF (run 18's tree step, placement estimates), which leaves most
   of the hold repair on the SRAM inputs.
-- Detailed routing took 1 h 23 min on 14 threads in run 20 with a first
-  pass of 28,551 markers; the first pass's cause (`runs/routing_time.rst`)
-  is not removed.
+- Detailed routing took 3 h 45 min on 14 threads in run 21 (29,437
+  first-pass markers), against 1 h 23 min in run 20 (28,551); the cause
+  of the slower passes was not traced, and the first pass's cause
+  (`runs/routing_time.rst`) is not removed.
 - Register selects with wide fanout remain in the RTL: the pending
   table's event valid and S3's bank bit lead the worst paths after
   placement (`runs/fanout_placement.rst`).
@@ -147,7 +145,7 @@ Open and weak points:
   four open exchanges, one per way, so such a stream runs at four per
   device round trip. The specification exempts them from the throughput
   goals (specification, "Verification figures").
-- The design places 88,190 logic cells against the specification's
+- The design places 86,184 logic cells against the specification's
   estimate of 50,000 instances (physical plan, "Core size", gives the plan
   by unit).
 - One mutant survives the sign-off mutant run: the pending table's clock

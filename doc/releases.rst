@@ -52,8 +52,9 @@ Open items:
   to 55.5% at most.
 - Hold at FF is +5.5 ps inside the block alone; the block was not timed
   flat inside a top.
-- The IR drop rose from 1.20% to 2.01% at one clock delay buffer, within
-  the 3% limit; the cause was not traced.
+- The IR drop rose from 1.20% to 2.01%, at one short row that holds clock
+  buffers near the root of the tree, within the 3% limit; why run 20 read
+  less was not traced.
 - Detailed routing took 3 h 45 min, against 1 h 23 min in run 20; the
   cause was not traced.
 - The ECO stage's routing of changed nets stopped in the router on run

@@ -313,6 +313,13 @@ worse). The top's -171.0 ps on the link outputs is the model's clock
 insertion in its arcs, as on run 16 above; it was not broken down again
 for run 21.
 
+The set was then collected again in the same build folder at the release
+commit, d24a237, whose integration notes give run 21's figures (``make
+handoff RUN=run21``, 4 min 41 s). Its manifest reads "commit of make
+handoff: d24a2370054ac2d6b144c619ff409400b76380ed" with no changed file,
+the same RTL commit and sign-off lines, and the read-back figures above
+unchanged.
+
 Not checked
 -----------
 

@@ -192,8 +192,13 @@ foix_hce.log``, 10 jobs, 52 min beside the views and own scripts)::
 The sign-off command counts 61,411 synthesized cells, nine fewer than
 ``synth_stat.txt`` (61,420), as in run 20 (63,650 against 63,659); the
 difference was not traced. The IR drop rose from 1.20% to
-2.01%, within the 3% limit; the worst point of both rails lies at one
-clock delay buffer, and the cause of the rise was not traced. Hold at FF
+2.01%, within the 3% limit. In the sign-off command's VSS voltages
+(``ir/VSS.voltage.csv``), the 13 points over 10 mV all lie on one short
+row at y = 72.36 um, x = 126.5 to 128.5 um, which holds clock buffers
+near the root of the tree (``delaybuf_138_core_clk``,
+``clkbuf_2_0_0_core_clk_regs`` and the first buffer of bank 0's register
+tree), against an average drop of 1.66 mV. Why run 20 read less was not
+traced. Hold at FF
 is +5.5 ps, 4.7 ps less than run 20's.
 
 The release run of the sign-off command on the same build (``signoff run
@@ -240,8 +245,9 @@ What this run does not show
   55.5% by the floorplan check.
 - Detailed routing took 3 h 45 min against run 20's 1 h 23 min, with
   first-pass markers close to run 20's; the cause was not traced.
-- The IR drop rose from 1.20% to 2.01% at one clock delay buffer; the
-  cause was not traced.
+- The IR drop rose from 1.20% to 2.01%, at one short row that holds
+  clock buffers near the root of the tree; why run 20 read less was not
+  traced.
 - Hold at FF is +5.5 ps. The block was not timed flat inside a top, where
   hold inside a block can read a few ps worse than the block alone.
 - The run was stopped once during extraction and started again in the

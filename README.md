@@ -111,8 +111,9 @@ Open and weak points:
   ran once, from the empty build folder.
 - Hold at FF is +5.5 ps inside the block alone. The block was not timed
   flat inside a top, where hold can read a few ps worse.
-- The IR drop rose from 1.20% (run 20) to 2.01% (run 21), at one clock
-  delay buffer; it is within the 3% limit, and the cause was not traced.
+- The IR drop rose from 1.20% (run 20) to 2.01% (run 21), at one short
+  row that holds clock buffers near the root of the tree; it is within
+  the 3% limit, and why run 20 read less was not traced.
 - The clock slew stage's 50 ps split point and 55 ps stop rest on one
   comparison of global route and sign-off (run 19's leaf nets read 0.75
   to 1.19 times their global-route slew at sign-off), on run 20's

@@ -117,9 +117,10 @@ Open and weak points:
 - The clock slew stage's 50 ps split point and 55 ps stop rest on one
   comparison of global route and sign-off (run 19's leaf nets read 0.75
   to 1.19 times their global-route slew at sign-off), on run 20's
-  47.5 ps against 44.9 ps and on run 21's 44.7 ps against 43.5 ps. `flow/clock_slew.tcl`, a split on the routed
-  database that the flow does not use, runs at commit 4856b93; there its
-  whole-die routing stopped with DRT-1231 on run 19's database.
+  47.5 ps against 44.9 ps and on run 21's 44.7 ps against 43.5 ps.
+  `flow/clock_slew.tcl`, a split on the routed database that the flow
+  does not use, runs at commit 4856b93; there its whole-die routing
+  stopped with DRT-1231 on run 19's database.
 - The starting utilization is 54.8% against the specification's 54%. The
   outline is frozen by the die area goal, and the synthesis that keeps
   registers that power up undefined apart (needed by the rtl check) maps

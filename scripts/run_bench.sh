@@ -30,8 +30,11 @@ bench=(tb/hce_tb_pkg.sv tb/hce_ref_model.sv tb/hce_device_model.sv tb/hce_mgmt_d
 # which watches the unit clock gates.
 top=idle_clock_check
 
-# build
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# build: the bench's main initial block becomes one C++ coroutine of about
+# 25 MB, which Verilator cannot split and which g++ took about half an hour
+# to optimise, so the model is compiled without optimisation
+verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   --top-module $top -Mdir "$out/obj" -o $top \
   "${rtl[@]}" tb/models/*.sv "$cells" "${bench[@]}" tb/idle_clock_check.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -49,7 +52,9 @@ for args in "${runs[@]}"; do
   log="$out/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$out/obj/$top" $args +period_ns=1.25 > "$log" 2>&1
+  # a guard against a hung run: the longest run, timeouts, takes about 30 s
+  # unoptimised on an idle machine
+  timeout 300 "$out/obj/$top" $args +period_ns=1.25 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator finishes the time step after $finish and then reports, so the
